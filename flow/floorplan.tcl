@@ -215,9 +215,9 @@ proc hold_in_region {name box prefixes} {
   puts [format "floorplan: region %s (%.0f %.0f %.0f %.0f) holds %d registers" $name {*}$box $count]
 }
 
-set lane_region_width 700.0
-set lane_region_height 250.0
-for {set k 0} {$k < 4} {incr k} {
+set lane_region_width [env_or LANE_REGION_WIDTH 700.0]
+set lane_region_height [env_or LANE_REGION_HEIGHT 250.0]
+for {set k 0} {$k < 4 && [env_or LANE_REGIONS 1]} {incr k} {
   set centre [expr {$lane0_centre_um + $k * $lane_pitch_um}]
   hold_in_region lane$k [list [expr {$centre - $lane_region_width / 2}] $core_y0 \
     [expr {$centre + $lane_region_width / 2}] [expr {$core_y0 + $lane_region_height}]] [list "g_lane\[$k\]."]

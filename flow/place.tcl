@@ -12,7 +12,7 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd
 # global placement
 # plain runs in CI leave out the timing-driven and routability-driven passes
 set place_mode [env_or PLACE_MODE plain]
-set density 0.55
+set density [env_or PLACE_DENSITY 0.55]
 switch $place_mode {
   plain {
     global_placement -density $density

@@ -5,11 +5,17 @@ ECO_SPEF_DIR ?= $(HANDOFF_DIR)
 PYTHON_EXE ?= python3
 export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR ECO_SPEF_DIR
 
-.PHONY: route finish eco gds views-handoff
+.PHONY: route-global route finish eco gds views-handoff
 
-route: $(ROUTE_FROM)
-	@$(STAGE) route $(FLOW)/route.odb flow/common.tcl flow/route.tcl $(FLOW)/$(ROUTE_FROM).odb.hash \
-	  $(SDC) $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) -- \
+# global routing and antenna repair, judged on its overflow before detailed routing starts
+route-global: $(ROUTE_FROM)
+	@$(STAGE) route-global $(FLOW)/route_global.odb flow/common.tcl flow/route_global.tcl \
+	  $(FLOW)/$(ROUTE_FROM).odb.hash ROUTE_FROM=$(ROUTE_FROM) -- \
+	  $(OPENROAD) flow/route_global.tcl
+
+route: route-global
+	@$(STAGE) route $(FLOW)/route.odb flow/common.tcl flow/route.tcl $(FLOW)/route_global.odb.hash \
+	  ROUTE_THREADS=$(ROUTE_THREADS) -- \
 	  $(OPENROAD) flow/route.tcl
 
 finish: route

@@ -36,10 +36,11 @@ if [ -f "$output" ] && [ -f "$output.hash" ] && [ "$(cat "$output.hash")" = "$cu
   exit 0
 fi
 
-mkdir -p build/flow/logs
+logs=${FLOW_DIR:-build/flow}/logs
+mkdir -p "$logs"
 rm -f "$output.hash"
 start=$(date +%s)
-"$@" 2>&1 | tee "build/flow/logs/$name.log"
+"$@" 2>&1 | tee "$logs/$name.log"
 if [ ! -f "$output" ]; then
   echo "$name: $output was not written" >&2
   exit 1

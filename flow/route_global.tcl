@@ -1,0 +1,70 @@
+source flow/common.tcl
+
+# the clock tree stage feeds routing once it exists, placement before that
+set source [env_or ROUTE_FROM cts]
+read_db $out/$source.odb
+
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# capacity kept back per layer
+# met1 loses most to the rails and to pin access, met2 to the vias down to met1. The first
+# pass overflows where nets from the north band cross the SRAM row and in the lane buffers,
+# and rip-up moves those nets into the channels on met3 and met4, which keep most room.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# global route
+# Congestion is allowed here only so that the overflow can be read and the database kept
+# for the picture. Detailed routing never starts on an overflow.
+proc overflow {log} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical all]} {
+      set total $all
+    }
+  }
+  if {$total eq ""} {
+    error "route: no congestion table in the global router's output"
+  }
+  return $total
+}
+
+tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $reports/route_congestion.rpt]
+set global_overflow [overflow $global_log]
+puts "route: global route overflow $global_overflow"
+
+# antenna repair
+# A margin of 30% leaves room for the wires that detailed routing adds on the way.
+tee -variable antenna_log {repair_antennas -iterations 5 -ratio_margin 30}
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    incr diodes
+  }
+}
+puts "route: $diodes antenna diodes"
+check_placement -verbose -report_file_name $reports/route_placement.rpt
+set repair_overflow [overflow "$global_log\n$antenna_log"]
+
+set summary [open $reports/route_global.rpt w]
+puts $summary "source $source.odb"
+puts $summary "global route overflow $global_overflow, after antenna repair $repair_overflow"
+puts $summary "antenna diodes $diodes"
+foreach line [split $global_log "\n"] {
+  if {[regexp {GRT-0018} $line]} {
+    puts $summary [string trim $line]
+  }
+}
+close $summary
+write_db $out/route_global.odb
+
+if {$global_overflow > 0 || $repair_overflow > 0} {
+  puts "route: FAIL global routing overflows ($global_overflow, $repair_overflow after antenna repair), see $reports/route_congestion.rpt and $out/route_global.odb"
+  exit 1
+}
+puts "route: global routing without overflow"
+
