@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set source [env_or ROUTE_FROM cts]
-read_db $out/final.odb
+read_db $out/finish.odb
 read_libraries
 if {$source eq "cts"} {
   set ::clock_tree_built 1
@@ -17,7 +17,7 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # extracted parasitics
-set parasitics [env_or ECO_SPEF_DIR build/handoff]
+set parasitics [env_or ECO_SPEF_DIR $out/extracted]
 foreach corner {ss tt ff} {
   set spef $parasitics/edp_rx_$corner.spef
   if {![file exists $spef]} {
@@ -149,8 +149,14 @@ if {[dict size $touched] == 0} {
 close $summary
 puts [read [open $reports/eco_summary.rpt]]
 
-write_db $out/eco.odb
-write_def $out/eco.def
+# database, def and netlists
+# The plain netlist leaves out cells without logic. The one with supplies keeps every cell,
+# as layout versus schematic needs.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
+  $out/final.v
+write_verilog -include_pwr_gnd $out/final_pg.v
 
 if {[llength $misses] > 0 || $violations > 0 || $antenna_nets > 0} {
   puts "eco: FAIL $violations routing violations, $antenna_nets antenna nets, [llength $misses] loose supply pins"

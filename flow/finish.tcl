@@ -38,12 +38,5 @@ puts $summary $area
 close $summary
 puts [read [open $reports/finish_summary.rpt]]
 
-# database, def and netlists
-# The plain netlist leaves out cells without logic. The one with supplies keeps every cell,
-# as layout versus schematic needs.
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
-  $out/final.v
-write_verilog -include_pwr_gnd $out/final_pg.v
-puts "finish: $out/final.odb, final.def, final.v and final_pg.v"
+write_db $out/finish.odb
+puts "finish: $out/finish.odb"

@@ -6,7 +6,7 @@ set source [env_or ROUTE_FROM cts]
 set view [env_or VIEW abstract]
 set rcx $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
-read_db $out/final.odb
+read_db $out/[env_or VIEWS_FROM final].odb
 
 proc read_constraints {sdc} {
   if {$::source eq "cts"} {
@@ -53,7 +53,9 @@ if {[dict exists $corners $view]} {
   write_spef $handoff/edp_rx_$corner.spef
   read_spef $handoff/edp_rx_$corner.spef
 
-  write_timing_model -library_name edp_rx_$corner $handoff/edp_rx_$corner.lib
+  if {[env_or VIEWS_LIBERTY 1]} {
+    write_timing_model -library_name edp_rx_$corner $handoff/edp_rx_$corner.lib
+  }
   report_wns > $handoff/edp_rx_$corner.slack.rpt
   report_tns >> $handoff/edp_rx_$corner.slack.rpt
   puts "views: $corner Liberty and SPEF in $handoff"

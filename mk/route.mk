@@ -1,11 +1,10 @@
 ROUTE_FROM ?= $(if $(wildcard mk/cts.mk),cts,place)
 ROUTE_THREADS ?= 6
 HANDOFF_DIR ?= build/handoff
-ECO_SPEF_DIR ?= $(HANDOFF_DIR)
 PYTHON_EXE ?= python3
-export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR ECO_SPEF_DIR
+export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR
 
-.PHONY: route-global route finish eco gds views-handoff
+.PHONY: route-global route finish extract eco gds views-handoff
 
 # global routing and antenna repair, judged on its overflow before detailed routing starts
 route-global: $(ROUTE_FROM)
@@ -19,20 +18,27 @@ route: route-global
 	  $(OPENROAD) flow/route.tcl
 
 finish: route
-	@$(STAGE) finish $(FLOW)/final.odb flow/common.tcl flow/finish.tcl $(FLOW)/route.odb.hash -- \
+	@$(STAGE) finish $(FLOW)/finish.odb flow/common.tcl flow/finish.tcl $(FLOW)/route.odb.hash -- \
 	  $(OPENROAD) flow/finish.tcl
 
-gds: finish
+# parasitics of the finished layout for the ECO round, one session a corner
+extract: finish
+	@$(STAGE) extract $(FLOW)/extracted/edp_rx_ff.spef flow/common.tcl flow/views.tcl \
+	  $(FLOW)/finish.odb.hash constraints/func.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) -- \
+	  bash -c 'for view in ss tt ff; do VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(FLOW)/extracted VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# the last repair on the routed layout, which writes the final database, DEF and netlists
+eco: extract
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl $(FLOW)/finish.odb.hash \
+	  $(FLOW)/extracted/edp_rx_ff.spef.hash $(SDC) $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) -- \
+	  $(OPENROAD) flow/eco.tcl
+
+gds: eco
 	@$(STAGE) gds $(FLOW)/final.gds flow/gds.py $(FLOW)/final.odb.hash $(VIEWS) -- \
 	  $(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $(FLOW)/final.gds
 
 # one session for each corner and each mode
-views-handoff: finish
+views-handoff: eco
 	@$(STAGE) views-handoff $(HANDOFF_DIR)/edp_rx_lane_pins.txt flow/common.tcl flow/views.tcl \
 	  $(FLOW)/final.odb.hash constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) -- \
 	  bash -c 'for view in ss tt ff func shift abstract; do VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done'
-
-eco: views-handoff
-	@$(STAGE) eco $(FLOW)/eco.odb flow/common.tcl flow/eco.tcl $(FLOW)/final.odb.hash \
-	  $(HANDOFF_DIR)/edp_rx_lane_pins.txt.hash $(SDC) $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) -- \
-	  $(OPENROAD) flow/eco.tcl

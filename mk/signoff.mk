@@ -1,4 +1,4 @@
-SIGNOFF_BUILD ?= gds
+SIGNOFF_BUILD ?= gds views-handoff
 FULL_OUT ?= build/signoff/full
 OWN_OUT ?= build/signoff/own
 OWN_DATABASE ?= $(FLOW)/final.odb
