@@ -38,7 +38,10 @@ run                        checks
 ``+test=resets_together``  All resets together at the minimum length, from a random start state.
 ``+test=bs_errors``        BS and SR corrupted on each lane, one lane held in reset, and one lane slipped by
                            one symbol: no overflow on the other lanes, realignment within two lines, and
-                           bit-exact pixels outside the damaged lines.
+                           bit-exact pixels outside the damaged lines. In twelve frames lane 1 then loses
+                           its BS on two vertical blanking lines in a row, and the line on which the deskew
+                           realigns opens with a 16-word packet. Lane 0 runs 16 symbols ahead of lane 1, so
+                           it waits with a full deskew input buffer, and the packet must be read back exact.
 ``+test=packets``          Back-to-back packets in vertical blanking at the accepted burst, including pairs
                            of one to six words with each length starting at each symbol time of the aligned
                            cycle, every word read back over APB. An SS SE without a header stores nothing.
@@ -47,9 +50,13 @@ run                        checks
                            ring with 15 records and the last two are dropped whole. In 24 header-only packets
                            back to back each is stored complete or counted once in ``PKT_OVERFLOWS``, and
                            three nine-word packets overrun the staging FIFO, each counted in
-                           ``PKT_OVERFLOWS``.
+                           ``PKT_OVERFLOWS``. A lane reset then cuts a 200-word packet that follows a
+                           nine-word one before its SE, after the staging FIFO has dropped some of its
+                           words. The first packet after the realignment opens the realigned line, and it
+                           and every later packet must be stored complete.
 ``+test=counters``         An error in every word for 1,000 words and two in one word, and each counter read
-                           in the first cycle after each reset.
+                           in the first cycle after each reset. While the counts stand still, a cleared
+                           ``lane_code_error`` bit must stay clear.
 ``+test=frame_lock``       DE, HSYNC and VSYNC against the attributes across frame boundaries, the output
                            frame one line after the input's vertical blanking, and the outputs before the
                            first frame.
@@ -110,12 +117,21 @@ The following weaknesses are known and not yet covered or fixed.
   the loop pulls in a large offset. The loop filter needs a review.
 - The BS latency is the worst of 202 sampled phases between the lane
   clocks and ``lclk``, not a proven bound.
-- Mutants that survive the testbench: a high bit of the lane error change
-  detection, the unreset MSA sequence counter in the top, the saturation
-  constant of the packet count, a record-start comparison in the packet
-  store (``packet_store.sv`` line 73) and ``lane_valid`` stuck at 1 in the
-  deskew's marker slots. The first three need long counts or have no
-  visible effect, the last two have no directed test yet.
+- Two mutants survive the testbench. The MSA sequence counter in the top
+  without its reset has no effect at the ports. The counter only feeds the
+  change detection of the ``msa_update`` interrupt, every reset that clears
+  it also clears its ``aclk`` copy, and the first transfer after a reset
+  sets nothing, so only its steps are seen, which are the same with or
+  without the reset. The saturation constant of the packet count changed
+  to FFDFh shows only after 65,503 stored records. Even header-only
+  records, which drain in two ``lclk`` cycles each, need at least 1.6 ms of
+  simulated time for that, far longer than a run.
+- What the packet store does with a packet whose SE is lost to a
+  realignment is not specified, and no run checks it.
+- The deskew overwrite of a waiting lane's oldest word (``lane_valid`` held
+  high) shows in only two of the twelve frames of ``+test=bs_errors``,
+  because it needs one buffer slot and BS position. A change of RTL timing
+  can move it out of sight of the run.
 - An MSA with one garbled lane is still taken, and Mvid is taken from
   lane 0 alone.
 - Header-only packets sent back to back beyond the accepted burst can

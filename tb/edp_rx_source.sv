@@ -28,6 +28,7 @@ module edp_rx_source
   int hide_fs_frame = -1;
   int hide_fs_line = 0;
   packet_t packets[$];
+  int packet_line = -1;
   int odd_msa_length = 0;
   int odd_msa_sent = 0;
 
@@ -169,8 +170,8 @@ module edp_rx_source
       odd_msa_sent++;
     end
 
-    // secondary data packets, deferred when the line is full
-    if (lead_in == 0 && vblank && line_in_frame >= 2) begin
+    // secondary data packets, deferred when the line is full or is not the chosen one
+    if (lead_in == 0 && vblank && line_in_frame >= 2 && (packet_line < 0 || line_in_frame == packet_line)) begin
       while (packets.size() > 0 && position + packets[0].words.size() + 2 + 8 < length) begin
         packet_t packet = packets.pop_front();
         for (int k = 0; k < 4; k++)

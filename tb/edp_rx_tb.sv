@@ -38,6 +38,8 @@ module edp_rx_tb;
     return 12'h100 + 12'(16 * lane + offset);
   endfunction
 
+  typedef logic [31:0] word_queue_t[$];
+
   // clocks
   realtime lclk_period = 12.5;
   realtime lane_period = 14.814;
@@ -679,7 +681,7 @@ module edp_rx_tb;
     int frame;
     format = short_format();
     source.format = format;
-    source.skew = '{0, 8, 4, 2};
+    source.skew = '{0, 16, 4, 2};
     bring_up();
     wait_frame_checked(0, "start");
     apb_read_up(REG_DESKEW_STATUS, value_before);
@@ -727,9 +729,52 @@ module edp_rx_tb;
     rx_rst_n[2] = 1;
     wait_lines(3);
     end_damage("recovery from a lane held in reset");
+    realign_on_packets();
   endtask
 
-  typedef logic [31:0] word_queue_t[$];
+  // Lane 1 loses its BS on vertical blanking lines 2 and 3, so the search restarts and aligns on
+  // line 4, which opens with a 16-word packet. Lane 0 is the earliest lane, so the deskew holds it
+  // with a full input buffer while the others are found, and the packet must still be read back
+  // exact. Each frame holds lane 0 at another input slot and BS position, so the trial runs over
+  // twelve frames.
+  task automatic realign_on_packets();
+    word_queue_t sent[$];
+    packet_t packet;
+    logic [31:0] counts;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int read_pointer;
+    int frame;
+    apb_read_up(REG_PKT_WRITE_PTR, counts);
+    read_pointer = counts[7:0];
+    apb_write(REG_PKT_READ_PTR, read_pointer);
+    apb_read_up(REG_PKT_COUNT, counts);
+    for (int trial = 0; trial < 12; trial++) begin
+      frame = source.frame;
+      while (source.frame == frame)
+        @(posedge lclk);
+      apb_read_up(REG_DESKEW_STATUS, status_before);
+      for (int line = 2; line < 4; line++) begin
+        marker_fault_t fault;
+        fault.lane = 1;
+        fault.frame = source.frame;
+        fault.line = line;
+        fault.sr = 0;
+        source.marker_faults.push_back(fault);
+      end
+      source.packet_line = 4;
+      source.add_packet(16, 64, 100 + trial, packet);
+      sent.delete();
+      sent.push_back(packet.words);
+      check_records(sent, counts, $sformatf("packet on the realigned line, trial %0d", trial), read_pointer, counts);
+      apb_read_up(REG_DESKEW_STATUS, status_after);
+      if (status_after[31:16] - status_before[31:16] != 1 || status_after[15:0] - status_before[15:0] != 2)
+        fail($sformatf("two lost BS in a row, trial %0d: realign_count rose by %0d and bs_missing_count by %0d, expected 1 and 2",
+                       trial, status_after[31:16] - status_before[31:16], status_after[15:0] - status_before[15:0]));
+    end
+    source.packet_line = -1;
+    wait_frame_checked(source.frame + 1, "pixels after realignments in vertical blanking");
+  endtask
 
   // A packet longer than 16 words is stored as its first 16 with the truncated flag.
   // Dropped packets are left out of sent and counted in dropped.
@@ -905,6 +950,93 @@ module edp_rx_tb;
       if (value[31:16] == count_before[31:16])
         fail("a burst beyond the staging FIFO was not counted in PKT_COUNT overflows");
     end
+    packet_after_cut(salt);
+  endtask
+
+  // A nine-word packet and a 200-word one back to back overrun the staging FIFO, and a reset of
+  // lane 3 then cuts the long one before its SE. What becomes of those two is not checked. The
+  // first packet that the parser sees after the realignment opens the realigned line, so its
+  // header falls at symbol time 1 of an aligned cycle, and it must be stored complete, as must
+  // every packet after it. One short packet leads each of vertical blanking lines 3 to 5.
+  task automatic packet_after_cut(inout int salt);
+    word_queue_t sent[$];
+    packet_t packet;
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] write_pointer;
+    int read_pointer;
+    int records;
+    int frame;
+    int lines;
+
+    frame = source.frame + 1;
+    while (source.frame != frame)
+      @(posedge lclk);
+    source.packet_line = 2;
+    source.add_packet(9, 0, salt++, packet);
+    source.add_packet(200, 64, salt++, packet);
+    while (source.vb_frame != frame)
+      @(posedge lclk);
+    lines = source.lines_on_wire;
+    while (source.packets.size() > 0)
+      @(posedge lclk);
+    source.packet_line = -1;
+    for (int i = 0; i < 3; i++) begin
+      source.add_packet(5, 400, salt++, packet);
+      sent.push_back(packet.words);
+    end
+
+    // the long packet's SE leaves lane 0 about 800 ns after the line's BS
+    while (source.lines_on_wire < lines + 2)
+      @(posedge lclk);
+    #(400.0);
+    begin_damage();
+    rx_rst_n[3] = 0;
+    #(RESET_LENGTH / 2);
+    apb_read_up(REG_PKT_WRITE_PTR, write_pointer);
+    read_pointer = write_pointer[7:0];
+    apb_write(REG_PKT_READ_PTR, read_pointer);
+    apb_read_up(REG_PKT_COUNT, count_before);
+    #(RESET_LENGTH / 2);
+    rx_rst_n[3] = 1;
+
+    while (source.packets.size() > 0)
+      @(posedge aclk);
+    wait_lines(2);
+    apb_read_up(REG_PKT_WRITE_PTR, write_pointer);
+    records = 0;
+    while (read_pointer != write_pointer[7:0]) begin
+      logic [31:0] descriptor;
+      apb_read_up(REG_PKT_MEM + 12'(4 * read_pointer), descriptor);
+      records++;
+      if (records > sent.size())
+        fail($sformatf("packet after a cut packet: %0d records for %0d packets sent", records, sent.size()));
+      if (descriptor != 32'd5)
+        fail($sformatf("packet after a cut packet: record %0d has descriptor %08h, expected 00000005", records - 1, descriptor));
+      read_pointer = (read_pointer + 6) % 256;
+    end
+    if (records == 0)
+      fail("packet after a cut packet: no record stored after the realignment");
+
+    // the records are the last packets sent, in order
+    read_pointer = (write_pointer[7:0] + 256 - 6 * records) % 256;
+    for (int r = 0; r < records; r++) begin
+      int index = sent.size() - records + r;
+      for (int w = 0; w < 5; w++) begin
+        apb_read_up(REG_PKT_MEM + 12'(4 * ((read_pointer + 1 + w) % 256)), value);
+        if (value != sent[index][w])
+          fail($sformatf("packet after a cut packet: packet %0d word %0d reads %08h, expected %08h", index, w, value, sent[index][w]));
+      end
+      read_pointer = (read_pointer + 6) % 256;
+    end
+    apb_write(REG_PKT_READ_PTR, read_pointer);
+    apb_read_up(REG_PKT_COUNT, count_after);
+    if (count_after[15:0] - count_before[15:0] != records)
+      fail($sformatf("packet after a cut packet: PKT_COUNT rose by %0d for %0d records", count_after[15:0] - count_before[15:0], records));
+    $display("packet after a cut packet: %0d of %0d packets stored", records, sent.size());
+    wait_lines(3);
+    end_damage("pixels after a cut packet");
   endtask
 
   task automatic run_counters();
@@ -947,6 +1079,11 @@ module edp_rx_tb;
       expect_register(lane_register(k, 0), 32'hffff, code_base[k] + source.code_errors_sent[k], $sformatf("lane %0d code errors", k));
       expect_register(lane_register(k, 4), 32'hffff, disparity_base[k] + source.disparity_errors_sent[k], $sformatf("lane %0d disparity errors", k));
     end
+
+    // with every count standing still, a cleared lane_code_error stays clear
+    apb_write(REG_IRQ_STATUS, 32'h20);
+    #(2000);
+    expect_register(REG_IRQ_STATUS, 32'h20, 32'h0, "lane_code_error status with no new errors");
     frame = source.frame + 1;
     wait_frame_checked(frame, "pixels after lane errors");
 
