@@ -226,6 +226,69 @@ set registers_west [expr {$lane0_centre_um + 3 * $lane_pitch_um + $lane_region_w
 hold_in_region registers [list $registers_west $core_y0 [expr {$packet_x - $halo_um}] [expr {$packet_y + $packet_height}]] \
   [list u_regs.]
 
+# logic of each region
+# Flat synthesis names only the registers after their unit, and the placer keeps every cell
+# outside a group out of its region, so a unit's logic ended up piled on its region's edges.
+# A combinational cell whose fan-out reaches the registers of one region alone joins it.
+set labels [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isSequential]} {
+    continue
+  }
+  set group [$inst getGroup]
+  set label [expr {$group eq "NULL" ? "free" : [$group getName]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] ni {CLK CLK_N GATE GATE_N clk0 clk1}} {
+      lappend queue [list [$iterm getNet] $label]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend queue [list [$bterm getNet] free]
+  }
+}
+while {[llength $queue] > 0} {
+  set next {}
+  foreach item $queue {
+    lassign $item net label
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $labels $name] && $label in [dict get $labels $name]} {
+        continue
+      }
+      dict lappend labels $name $label
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [list [$input getNet] $label]
+        }
+      }
+    }
+  }
+  set queue $next
+}
+set joined [dict create]
+dict for {name found} $labels {
+  if {[llength $found] == 1 && [lindex $found 0] ne "free"} {
+    [$block findGroup [lindex $found 0]] addInst [$block findInst $name]
+    dict incr joined [lindex $found 0]
+  }
+}
+dict for {name count} $joined {
+  puts "floorplan: region $name takes $count combinational cells"
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo_um -halo_width_y $halo_um

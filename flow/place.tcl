@@ -25,6 +25,22 @@ switch $place_mode {
   }
 }
 
+# unit regions
+# The detailed placer keeps every cell outside a group out of its region, and synthesis leaves
+# the combinational cells without their unit's name. Held to the end, the regions pushed each
+# lane's logic and the port buffers onto the region edges, where global routing overflowed.
+# They steer global placement only, and are removed before repair and legalization.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2

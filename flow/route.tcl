@@ -17,7 +17,7 @@ connect_supplies
 # detailed route
 # The router's wires depend on its thread count, so the count is pinned to repeat a run.
 set_thread_count [env_or ROUTE_THREADS 6]
-tee -variable detailed_log [list detailed_route -output_drc $reports/route_drc.rpt -verbose 1]
+tee -variable detailed_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 
 # second antenna round
 set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
@@ -27,7 +27,7 @@ if {$antenna_nets > 0} {
   repair_antennas -iterations 5 -ratio_margin 30
   filler_placement -prefix DECAP_ $decaps
   connect_supplies
-  tee -variable detailed_log [list detailed_route -output_drc $reports/route_drc.rpt -verbose 1]
+  tee -variable detailed_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1]
   set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
 }
 

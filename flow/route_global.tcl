@@ -11,10 +11,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # met1 loses most to the rails and to pin access, met2 to the vias down to met1. The first
 # pass overflows where nets from the north band cross the SRAM row and in the lane buffers,
 # and rip-up moves those nets into the channels on met3 and met4, which keep most room.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.45 0.35 0.10 0.10}] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route
 # Congestion is allowed here only so that the overflow can be read and the database kept

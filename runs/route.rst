@@ -81,3 +81,82 @@ edge itself is the cause, so the next step is to drop the hard region on
 the inner side of lanes 2 and 3, or to make the lane regions soft, and to
 judge that at global routing again. Detailed routing did not start, and
 the run was stopped after global routing.
+
+Run r4: three placement trials on the cause of the edge overflow
+----------------------------------------------------------------
+
+The placement of run p5 was read before any new run. A density map in
+50 um bins showed lane 3's cells at 43 to 47% along the west edge of its
+region and far less inside it, and a count of the nets whose bounding box
+crosses a vertical line peaked at 1,269 at x = 3,100 um against about 1,000
+a few hundred microns either side. A count of the cells inside each region
+then showed the cause::
+
+    region lane0: members inside 921, other cells inside 0
+    region lane3: members inside 921, other cells inside 0
+    region registers: members inside 393, other cells inside 0
+
+The detailed placer keeps every cell that is not in a region's group out
+of that region. Only registers are held by name, because flat synthesis
+leaves combinational cells without their unit's name, so each lane's
+decoders, descrambler and read multiplexer were legalized outside its own
+region, mostly onto the edge nearest the deskew.
+
+Three trials ran from commit fc32442 in folders of their own, at four
+threads each, from placement to global routing:
+
+======  ===========================  ===================================================
+trial   change                       result
+======  ===========================  ===================================================
+a       no lane regions              placed in 1,063 s, lclk +1.366 ns, global route
+                                     without overflow and 4,364,553 um of wire against
+                                     6,526,344 in r3. The lanes drift toward the centre
+                                     (lane 0's cells at a median x of 1,311 um, its pins
+                                     at 400), and the rclk0 and rclk1 trees reach 3.71
+                                     and 3.32 ns of insertion at ss against 3.0
+b       lane regions 450 um tall     detailed placement stopped with DPL-0036: the port
+                                     buffers under the lane pins could not leave the
+                                     taller regions within the placer's reach
+c       as b, density 0.50           the same DPL-0036
+======  ===========================  ===================================================
+
+Trial a confirms that the regions themselves caused the overflow and a
+third of the wire, but without them the lanes leave their pins and break
+the lane insertion target. Trials b and c show the same exclusion acting on
+the port buffers.
+
+A fourth trial (d) kept the regions for global placement only and removed
+them before repair and legalization. Its placement matched p5 cell for
+cell in the density map, with 1,090 cells inside lane 0's box against 921
+registers, so the global placer keeps other cells out of a region as well.
+It was stopped after placement.
+
+Fix. The floorplan now adds to each region every combinational cell whose
+fan-out reaches that region's registers alone, traced back from register
+and macro inputs and from output ports (``flow/floorplan.tcl``). Each lane
+takes about 2,240 combinational cells besides its 921 registers, and the
+register block 1,199. The regions still go away after global placement, so
+that port, repair, clock and hold buffers are legalized where they are
+needed. Run r5 below is the result.
+
+Run r5: global routing with the units' logic inside their regions
+------------------------------------------------------------------
+
+Placement p6, tree t4 and global routing r5 ran from commit 036d671 with
+the change above, at eight threads. Each lane now fills its region evenly
+at 20 to 35% in 50 um bins, and the peak count of nets across a vertical
+line fell from 1,269 to 836. Global routing took 196 s::
+
+    [INFO GRT-0018] Total wirelength: 4239084 um
+    route: global route overflow 0
+    route: 6688 antenna diodes
+
+==========================  ==========  ==========
+figure                      r3          r5
+==========================  ==========  ==========
+overflow                    19          0
+wire length (um)            6,526,344   4,239,084
+met1 usage                  n/r         29.6%
+met4 usage                  n/r         2.5%
+worst lclk setup at ss      +0.422      +1.253
+==========================  ==========  ==========
