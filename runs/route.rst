@@ -142,7 +142,7 @@ needed. Run r5 below is the result.
 Run r5: global routing with the units' logic inside their regions
 ------------------------------------------------------------------
 
-Placement p6, tree t4 and global routing r5 ran from commit 036d671 with
+Placement p6, tree t4 and global routing r5 ran from commit 3fa61e8 with
 the change above, at eight threads. Each lane now fills its region evenly
 at 20 to 35% in 50 um bins, and the peak count of nets across a vertical
 line fell from 1,269 to 836. Global routing took 196 s::

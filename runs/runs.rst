@@ -25,6 +25,12 @@ c4      c403280   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r
 p5      cd4ee76   placement (TD)  0.665     0.00     n/a    n/a       n/a    2,412,877   37,141  1,221 s Routing run r1
 t3      cd4ee76   clock tree      0.422     0.00     0.100  n/a       n/a    n/r         n/r     488 s   Clock tree run t1
 r3      cd4ee76   global route    n/r       n/r      n/r    19        n/a    n/r         n/r     1,598 s Routing run r1
+r4a     fc32442   global route    +1.027    0.00     0.103  0         n/a    2,411,217   37,014  n/r     Routing run r4
+r4b     fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a         n/a     n/r     Routing run r4
+r4c     fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a         n/a     n/r     Routing run r4
+p6      3fa61e8   placement (TD)  1.346     0.00     n/a    n/a       n/a    2,410,305   36,817  1,176 s Routing run r4
+t4      3fa61e8   clock tree      1.253     0.00     0.103  n/a       n/a    n/r         n/r     336 s   Routing run r5
+r5      3fa61e8   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     196 s   Routing run r5
 ======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======  ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:
