@@ -16,7 +16,7 @@ connect_supplies
 
 # detailed route
 # The router's wires depend on its thread count, so the count is pinned to repeat a run.
-set_thread_count [env_or ROUTE_THREADS 6]
+set_thread_count [env_or ROUTE_THREADS 7]
 tee -variable detailed_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 
 # second antenna round
@@ -46,7 +46,7 @@ foreach net [$block getNets] {
 }
 
 set summary [open $reports/route_summary.rpt w]
-puts $summary "source route_global.odb, detailed route on [env_or ROUTE_THREADS 6] threads"
+puts $summary "source route_global.odb, detailed route on [env_or ROUTE_THREADS 7] threads"
 puts $summary [string trim [read [open $reports/route_global.rpt]]]
 puts $summary "detailed route violations $violations"
 puts $summary "antenna violations (nets) $antenna_nets"

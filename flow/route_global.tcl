@@ -8,10 +8,10 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # capacity kept back per layer
-# met1 loses most to the rails and to pin access, met2 to the vias down to met1. The first
-# pass overflows where nets from the north band cross the SRAM row and in the lane buffers,
-# and rip-up moves those nets into the channels on met3 and met4, which keep most room.
-foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.45 0.35 0.10 0.10}] {
+# met1 keeps most of its tracks for pin access. At 0.45 the global router put 30% of its
+# demand on met1, and detailed routing stalled on met1 shorts, so horizontal runs go to met3.
+# met2 loses room to the vias down to met1.
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.70 0.35 0.10 0.10}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
