@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $out/route.odb
+read_db $out/route_repaired.odb
 
 # fill
 # Decaps and fill went in before detailed routing. Any gap left since then takes plain fill

@@ -4,7 +4,7 @@ HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= python3
 export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR
 
-.PHONY: route-global route finish extract eco gds views-handoff
+.PHONY: route-global route route-repair finish extract eco gds views-handoff
 
 # global routing and antenna repair, judged on its overflow before detailed routing starts
 route-global: $(ROUTE_FROM)
@@ -17,8 +17,14 @@ route: route-global
 	  ROUTE_THREADS=$(ROUTE_THREADS) -- \
 	  $(OPENROAD) flow/route.tcl
 
-finish: route
-	@$(STAGE) finish $(FLOW)/finish.odb flow/common.tcl flow/finish.tcl $(FLOW)/route.odb.hash -- \
+# the nets at the router's last markers, rerouted
+route-repair: route
+	@$(STAGE) route-repair $(FLOW)/route_repaired.odb flow/common.tcl flow/route_repair.tcl $(FLOW)/route.odb.hash \
+	  ROUTE_THREADS=$(ROUTE_THREADS) -- \
+	  $(OPENROAD) flow/route_repair.tcl
+
+finish: route-repair
+	@$(STAGE) finish $(FLOW)/finish.odb flow/common.tcl flow/finish.tcl $(FLOW)/route_repaired.odb.hash -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # parasitics of the finished layout for the ECO round, one session a corner
