@@ -4,7 +4,7 @@ HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= python3
 export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR
 
-.PHONY: route-global route route-repair finish extract eco gds views-handoff
+.PHONY: route-global route route-repair finish extract eco gds views-handoff layout-picture
 
 # global routing and antenna repair, judged on its overflow before detailed routing starts
 route-global: $(ROUTE_FROM)
@@ -48,3 +48,7 @@ views-handoff: eco
 	@$(STAGE) views-handoff $(HANDOFF_DIR)/edp_rx_lane_pins.txt flow/common.tcl flow/views.tcl \
 	  $(FLOW)/final.odb.hash constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) -- \
 	  bash -c 'for view in ss tt ff func shift abstract; do VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# the routed layout picture in the documents
+layout-picture: gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/final.gds doc/images/layout.png 2400
