@@ -160,3 +160,41 @@ met1 usage                  n/r         29.6%
 met4 usage                  n/r         2.5%
 worst lclk setup at ss      +0.422      +1.253
 ==========================  ==========  ==========
+
+Run r6: detailed routing of r5 and the met1 adjustment
+------------------------------------------------------
+
+Detailed routing of trial a (r4) at six threads had stalled at 11,970
+violations after three passes, all but a few hundred of them met1 shorts
+and spacing. Global routing had put 1.42 m of its 3.45 m of wire on met1
+and only 54 mm on met4, because with an adjustment of 0.45 the router
+still found room on met1 near the pins, and the detailed router then
+fought the pins for the same tracks.
+
+Two detailed routes of placement p6 ran side by side at seven threads, one
+on the global routes of r5 and one on global routes made again with a met1
+adjustment of 0.70. The second took horizontal demand from met1 (115,832
+against 167,511 units) to met3 (238,493 against 189,762), for 6% more
+global wire (4,514,042 um), still without overflow:
+
+======  ==================  ==================
+pass    met1 at 0.45        met1 at 0.70
+======  ==================  ==================
+0       34,071              28,982
+1       15,695              9,561
+2       stopped             8,531
+3                           2,058
+4                           879
+6                           248
+8                           94
+11                          22
+13 to 16                    8
+======  ==================  ==================
+
+From pass 13 on, eight markers at three places stayed (met1 spacing and a
+short to a ``vssd1`` rail under the gearbox, and a met1 spacing at the
+register block's west edge), and each pass took about four minutes. The
+met1 adjustment of 0.70 is kept (commit b0fd9b1). Detailed routing now
+stops after twelve passes, and a repair stage reroutes the nets at the
+remaining markers together with the nets of every cell within 3 um
+(``flow/route_repair.tcl``, commit 2540aec).
