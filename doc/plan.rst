@@ -581,7 +581,10 @@ scan-inserted netlist. About 36,000 cells at about 11 µm² each give 0.40 mm²
 of cells. The macros give 1.90 mm²: six line-buffer SRAMs of 0.285 mm² and
 the packet memory of 0.191 mm². At 45% the core is 2.30 / 0.45 = 5.1 mm²,
 and a strip four times as wide as tall is then 4,520 × 1,130 µm. The outline
-is fixed from the first measured cell area and frozen with the RTL.
+is fixed from the first measured cell area and frozen with the RTL. At RTL
+freeze the scan-inserted netlist holds 448,053 µm² of cells, which gives a
+core of 4,621.16 × 1,156.00 µm and a die of 4,641.40 × 1,177.76 µm
+(5,466,455 µm²).
 
 The data flows from south to north through three bands and the SRAM row.
 

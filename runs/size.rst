@@ -17,3 +17,7 @@ synthesized.
 The synthesized count lies well inside the size bar of 72,000 in the
 limits, because the logic count that sign-off judges leaves out buffers and
 ties (33,111 cells in the synthesis of commit 3fb2024).
+
+At RTL freeze (RTL of commit 7e1dc59), synthesis gives 36,361 cells and the
+timing-driven placement p6 (commit 3fa61e8) places 36,817 cells without
+taps, 2.3% over the plan's 36,000. ``ELASTIC_DEPTH`` stays at 16.

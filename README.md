@@ -12,21 +12,24 @@ tracker steers the video PLL. The controller reaches the registers over APB.
 
 ![Placed floorplan](doc/images/floorplan.png)
 
-The picture shows the timing-driven placement of run p5 (commit cd4ee76):
-the six line-buffer SRAMs in a row, the packet SRAM at the east end, the
-lanes along the south edge in lane order. It is drawn by
-`scripts/floorplan_picture.tcl` in the place stage.
+The picture shows the timing-driven placement of run p6 (commit 3fa61e8):
+the six line-buffer SRAMs in a row, the packet SRAM at the east end, and
+the four lanes along the south edge above their pins, in lane order. It is
+drawn by `scripts/floorplan_picture.tcl` in the place stage.
 
 ## Status
 
-The specification, the reference model, the RTL at full size, the
-testbench, the constraints for both modes and the flow through placement
-are complete, and continuous integration runs them. Scan stitching, clock
-tree, routing, finish, GDS, hand-off views and ECO stages exist as scripts,
-and the scan and clock-tree stages have run on the current netlist (runs t2 and t3). The scan shift simulation passes on all eight chains of run t2. No routed layout has
-passed detailed routing yet and no full sign-off run has been made, so the
-design is **not signed off**. The project's own sign-off scripts are in
-`mk/signoff.mk` (`make signoff`, `make own-checks`); their figures are in `runs/`, and `signoff/pending` holds open items when there are any. The RTL is not frozen.
+The RTL is frozen at the content of commit 7e1dc59. A later RTL change
+needs a reason from a report, a review or a failing test. The frozen
+outline, from 45% utilization of the scan-inserted netlist, is a die of
+4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x 1,156.00 um.
+
+The specification, reference model, RTL, testbench, constraints for both
+modes and the flow from synthesis to GDS and hand-off views are complete.
+Placement p6, clock tree t4 and global route r5 meet every target on
+estimated parasitics, and global routing has no overflow. Detailed routing
+is being closed (run r6 in `runs/route.rst`), and no full sign-off run has
+been made on a routed layout, so the design is **not signed off**.
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
@@ -38,19 +41,22 @@ and are estimates.
 | pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59 | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24 | own test R1, 7e1dc59 | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, 7e1dc59 | met |
-| starting utilization | 45% | 45.0% at the floorplan | p5, cd4ee76 | met |
-| placed cells | about 36,000 | 37,141, taps aside (synthesis 36,361) | p5, cd4ee76 | 3% over, see `runs/size.rst` |
-| setup at ss with OCV, placed, ideal clocks | within 5% of each period | worst lclk +0.665 ns, aclk +1.974, rclk2 +2.110, pclk +3.401 | p5, cd4ee76 | met |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.24 to 0.47 ns lanes, 0.43 lclk, 0.29 pclk, 0.23 aclk | t3, cd4ee76 | met (estimated parasitics) |
-| insertion delay at ss, 5% derate | 3.0 ns lanes, 3.5 ns others | 2.47 to 2.63 lanes, 3.37 lclk, 3.15 pclk, 3.40 aclk | t3, cd4ee76 | met (estimated parasitics) |
-| setup and hold at ss and ff after the tree | slack >= 0 | setup +0.422 ns, hold +0.100 ns, estimated parasitics; not routed | t3, cd4ee76 | open until routed |
+| starting utilization | 45% | 45.0% at the floorplan | p6, 3fa61e8 | met |
+| placed cells | about 36,000 | 36,817, taps aside (synthesis 36,361) | p6, 3fa61e8 | 2.3% over, see `runs/size.rst` |
+| setup at ss with OCV, placed, ideal clocks | slack >= 0 | worst lclk +1.346 ns, pclk +2.912, aclk +3.175, rclk +5.362 | p6, 3fa61e8 | met |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.11 to 0.23 ns lanes, 0.32 lclk, 0.26 pclk, 0.27 aclk | t4, 3fa61e8 | met (estimated parasitics) |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.28 to 2.36 lanes, 3.16 lclk, 3.03 pclk, 2.96 aclk (latest register) | t4, 3fa61e8 | met (estimated parasitics) |
+| setup and hold at ss and ff after the tree | slack >= 0 | setup +1.253 ns, hold +0.103 ns, estimated parasitics | t4, 3fa61e8 | open until routed |
+| test_clk spread of domain means in shift | reported, no limit | 0.131 ns at ss, 0.053 ns at ff; shift hold +0.108 ns at ff | t4, 3fa61e8 | reported |
 | Gray bus delay and spread | 10 ns, 1.5 ns | 0.84 ns, 0.29 ns on estimated parasitics | t1, cf28d64 netlist | open until routed |
 | static IR drop | 3% per rail | not measured | none | open |
-| global route overflow, DRC, LVS, antennas | none, clean | global route: 19 overflows at lane 3's region edge (r3, cd4ee76); detailed route on an older netlist left 1,719 violations after six passes (r1) | r3, r1 | open |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | mutant run, 254150c | met |
+| global route overflow | none | 0, 4,514,042 um of wire | r6, b0fd9b1 | met |
+| detailed route, DRC, LVS, antennas | clean | 8 markers left after 16 passes of the full route | r6, b0fd9b1 | open |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | mutant run, 036d671 | met |
 | coverage | 90% of lines and branches | 99.47% of lines, 98.77% of branches | coverage run, 7952a93 | met |
 
-The block is flat, so no flat-timing step across levels applies.
+The block is flat, so no flat-timing step across levels applies. The SDC
+sets no limit on clock-path slew, so no own clock-slew measurement is made.
 
 ## Use
 
@@ -65,15 +71,26 @@ The test command, which continuous integration runs through `.ci/run`, is
 It runs `signoff run signoff/edp_rx.toml --only lock,design,bench,coverage,mutants`
 beside synthesis, floorplan, power grid and plain global placement, then
 `signoff run --early` on the placed database, the floorplan check and the
-project's own tests (`make test`). Single stages are `make synth`,
+project's own tests (`make test`).
+
+The layout stages, one script each under `flow/`, are `make synth`,
 `make floorplan`, `make pdn`, `make place` (timing-driven by default),
-`make scan`, `make cts`, `make route`, `make finish`, `make gds`,
-`make views-handoff` (hand-off views under `build/handoff/`) and
-`make eco`, and the checks `make check-floorplan`, `make early`,
-`make bench`, `make test`, `make own-checks` and `make signoff` (the whole
-sign-off on the final files, then the own scripts). A stage
-is redone when the content of its inputs changes. `build/` may be a link to
-a cache folder.
+`make scan`, `make cts`, `make route-global`, `make route`,
+`make route-repair` (reroutes the nets at the router's last markers),
+`make finish`, `make extract` (parasitics for the ECO round),
+`make eco` (the last repair on the routed layout, which writes
+`build/flow/final.odb`), `make gds`, `make views-handoff` (hand-off views
+under `build/handoff/`) and `make layout-picture`. Each saves its database
+under `build/flow/` and is redone when the content of its inputs changes.
+`build/` may be a link to a cache folder.
+
+The checks are `make check-floorplan`, `make early`, `make bench`,
+`make test`, `make own-checks` and `make signoff`, which builds to GDS and
+the hand-off views, runs `signoff run signoff/edp_rx.toml` with both modes
+at every corner and then the project's own scripts (utilization, skew and
+insertion delay per domain with the shift-mode spread of `test_clk`, the
+Gray bus report, the scan shift simulation and the four-state reset
+simulation). Only SIGNOFF PASS from the `signoff` command is sign-off.
 
 ## Layout of the repository
 
