@@ -31,6 +31,8 @@ r4c     fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a
 p6      3fa61e8   placement (TD)  1.346     0.00     n/a    n/a       n/a    2,410,305   36,817  1,176 s Routing run r4
 t4      3fa61e8   clock tree      1.253     0.00     0.103  n/a       n/a    n/r         n/r     336 s   Routing run r5
 r5      3fa61e8   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     196 s   Routing run r5
+r6      b0fd9b1   detailed route  n/r       n/r      n/r    0         8      n/r         n/r     >60 min Routing run r6
+c5      603bab6   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     966 s   (continuous integration)
 ======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======  ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:
@@ -42,7 +44,7 @@ continuous-integration run in a clean clone.
 Continuous integration
 ----------------------
 
-Run c4 (commit c403280), with coverage added to the sign-off checks, took 913 s in all and the checks 855 s beside the flow, on a machine busy with a placement run. Run c3, on a machine busy with a routing run, took 1,042 s in all with the sign-off checks at 605 s and the bench at 18.3 s of simulation. Run c2 took 720 s of wall time on the flow: synthesis 45 s, floorplan 6 s,
+Run c5 (commit 603bab6), in a clean clone with an empty home on a machine busy with a detailed route, took 966 s in all: synthesis 74 s, floorplan 20 s, power grid 28 s, plain placement 507 s, the early sign-off check 247 s, the floorplan check 9 s and the own tests 81 s, with the sign-off checks at 920 s beside the flow. Run c4 (commit c403280), with coverage added to the sign-off checks, took 913 s in all and the checks 855 s beside the flow, on a machine busy with a placement run. Run c3, on a machine busy with a routing run, took 1,042 s in all with the sign-off checks at 605 s and the bench at 18.3 s of simulation. Run c2 took 720 s of wall time on the flow: synthesis 45 s, floorplan 6 s,
 power grid 17 s, plain placement 277 s, the early sign-off check 290 s, the
 floorplan check 12 s and the own tests 73 s. The sign-off checks lock,
 design, bench and mutants ran beside the flow and took 442 s. That is
