@@ -123,7 +123,7 @@ connect_supplies
 set violations 0
 set antenna_nets 0
 if {[dict size $touched] > 0} {
-  set_thread_count [env_or ROUTE_THREADS 7]
+  set_thread_count [env_or ROUTE_THREADS 14]
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]

@@ -18,10 +18,12 @@ connect_supplies
 # The router's wires depend on its thread count, so the count is pinned to repeat a run.
 # Its last passes spent four minutes each on a handful of markers, so it stops after a
 # fixed count and the repair stage reroutes what is left.
-set_thread_count [env_or ROUTE_THREADS 7]
+set_thread_count [env_or ROUTE_THREADS 14]
 set passes [env_or ROUTE_PASSES 12]
 tee -variable detailed_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $passes -verbose 1]
+
+write_db $out/route_passes.odb
 
 # second antenna round
 set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
@@ -36,26 +38,17 @@ if {$antenna_nets > 0} {
   set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
 }
 
-# reports
+# database first
+# The report below only reads the router's log, so a fault in it cannot cost the routes.
 set violations [drt::detailed_route_num_drvs]
+write_db $out/route.odb
 
-set block [ord::get_db_block]
-set length 0
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set length [expr {$length + [[$net getWire] getLength]}]
-  incr routed
-}
-
+# reports
 set summary [open $reports/route_summary.rpt w]
-puts $summary "source route_global.odb, detailed route on [env_or ROUTE_THREADS 7] threads"
+puts $summary "source route_global.odb, detailed route on [env_or ROUTE_THREADS 14] threads"
 puts $summary [string trim [read [open $reports/route_global.rpt]]]
 puts $summary "detailed route violations $violations"
 puts $summary "antenna violations (nets) $antenna_nets"
-puts $summary [format "signal wire length %.0f um on %d nets" [um $length] $routed]
 set totals [dict create]
 foreach line [split $detailed_log "\n"] {
   if {[regexp {^(Total (?:wire length|number of vias)[^=]*)=\s*(.*)$} $line -> key value]} {
@@ -68,5 +61,4 @@ dict for {key value} $totals {
 close $summary
 puts [read [open $reports/route_summary.rpt]]
 
-write_db $out/route.odb
 puts "route: $violations routing violations and $antenna_nets antenna nets left for the repair stage"

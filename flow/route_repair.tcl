@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $out/route.odb
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_thread_count [env_or ROUTE_THREADS 7]
+set_thread_count [env_or ROUTE_THREADS 14]
 set block [ord::get_db_block]
 
 # markers of the last routing pass

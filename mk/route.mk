@@ -1,5 +1,5 @@
 ROUTE_FROM ?= $(if $(wildcard mk/cts.mk),cts,place)
-ROUTE_THREADS ?= 7
+ROUTE_THREADS ?= 14
 HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= python3
 export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR
