@@ -198,3 +198,36 @@ met1 adjustment of 0.70 is kept (commit b0fd9b1). Detailed routing now
 stops after twelve passes, and a repair stage reroutes the nets at the
 remaining markers together with the nets of every cell within 3 um
 (``flow/route_repair.tcl``, commit 2540aec).
+
+Run r7: detailed routing to the pass limit, lost to a report fault
+------------------------------------------------------------------
+
+With the pass limit of commit 2540aec, detailed routing of the r6 global
+routes at seven threads repeated r6 marker for marker (28,982, 9,561,
+8,531, 2,058 and so on) and ended its twelve passes after 54 minutes with
+13 markers. The antenna check then found 97 nets::
+
+    [INFO ANT-0002] Found 97 net violations.
+    route: 97 nets break the antenna rule after detailed routing, repairing once more
+
+The second antenna repair added diodes and rerouted their nets, and the
+router's second run started again from 9,252 markers and ended at 44 after
+twelve passes and 32 minutes, with 7 antenna nets left. Signal wire came
+to 3,566,475 um (met1 981,221, met2 907,574, met3 1,527,648 and met4
+150,032) with 394,895 vias.
+
+The route stage then stopped before saving its database::
+
+    Error: route.tcl, 51 can't use non-numeric string as operand of "+"
+
+The stage's own wire-length sum over ``dbWire`` objects failed on its first
+complete run. The sum was dropped, since the router's log gives the same
+totals, the database is now written before any report, and a database is
+also kept after the first twelve passes (commit 01cb4c8). Run r8 repeats
+the route from the same global routes at fourteen threads.
+
+Two things stand out for the next fix. The antenna round after detailed
+routing costs a second full route, so antenna repair with a wider margin
+in global routing, or diodes placed with the repair stage, would save half
+the time. The 44 markers and 7 antenna nets at the end are left for the
+repair stage, which had not run.
