@@ -28,8 +28,13 @@ The specification, reference model, RTL, testbench, constraints for both
 modes and the flow from synthesis to GDS and hand-off views are complete.
 Placement p6, clock tree t4 and global route r5 meet every target on
 estimated parasitics, and global routing has no overflow. Detailed routing
-is being closed (run r6 in `runs/route.rst`), and no full sign-off run has
-been made on a routed layout, so the design is **not signed off**.
+is not closed. Run r7 ended its passes with 44 router markers and 7 antenna
+nets and was lost to a fault in the route report before its database was
+saved; run r8 repeats it (`runs/route.rst`). Finish, ECO, GDS, hand-off
+views and the whole sign-off run have therefore not run on a routed
+layout, and the design is **not signed off**. `signoff/pending` lists every
+open check with its reason. Continuous integration passes (run c5, commit
+603bab6, 966 s).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
@@ -51,7 +56,7 @@ and are estimates.
 | Gray bus delay and spread | 10 ns, 1.5 ns | 0.84 ns, 0.29 ns on estimated parasitics | t1, cf28d64 netlist | open until routed |
 | static IR drop | 3% per rail | not measured | none | open |
 | global route overflow | none | 0, 4,514,042 um of wire | r6, b0fd9b1 | met |
-| detailed route, DRC, LVS, antennas | clean | 8 markers left after 16 passes of the full route | r6, b0fd9b1 | open |
+| detailed route, DRC, LVS, antennas | clean | 44 markers and 7 antenna nets after twelve passes and an antenna round, database lost | r7, 2540aec | open |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | mutant run, 036d671 | met |
 | coverage | 90% of lines and branches | 99.47% of lines, 98.77% of branches | coverage run, 7952a93 | met |
 
