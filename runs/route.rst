@@ -231,3 +231,43 @@ routing costs a second full route, so antenna repair with a wider margin
 in global routing, or diodes placed with the repair stage, would save half
 the time. The 44 markers and 7 antenna nets at the end are left for the
 repair stage, which had not run.
+
+Run r8: the route again, and the clock trees on routed parasitics
+-----------------------------------------------------------------
+
+Run r8 routes the r6 global routes again at fourteen threads (commit
+01cb4c8). Its passes repeat r7's marker counts exactly (28,982 to 13 after
+twelve passes, then 97 antenna nets and the antenna round), and the first
+twelve passes took 43 minutes against 54. The database after those passes
+(``route_passes.odb``) was read by the own clock and Gray scripts with
+parasitics extracted by OpenRCX at the max corner::
+
+    clock_report: FAIL  insertion_lclk            5.466 ns limit  3.500
+    clock_report: FAIL  skew_lclk                 1.170 ns limit  0.800
+    clock_report: FAIL  insertion_aclk            5.523 ns limit  3.500
+    clock_report: FAIL  insertion_pclk            5.572 ns limit  3.500
+    clock_report: FAIL  insertion_rclk3           3.373 ns limit  3.000
+    clock_report: FAIL  shift_spread              2.031 ns limit  0.400
+    gray_report: PASS
+
+=============  ======================  =======================
+domain         insertion at ss, t4     insertion at ss, r8
+               (estimated wires)       (extracted, derated)
+=============  ======================  =======================
+rclk0 to 3     2.28 to 2.36            2.97 to 3.37
+lclk           3.16                    5.47
+aclk           2.96                    5.52
+pclk           3.03                    5.57
+=============  ======================  =======================
+
+The trees are about 2 ns slower on extracted wires than the tree stage
+estimated with met3 resistance for clock nets. The clock nets may route on
+any layer from met1 up, and the met1 adjustment of r6 leaves them mostly on
+met1 to met3. The likely cause is long trunk and branch nets on the thin
+lower layers, which was not yet confirmed by a per-layer count of the
+clock wires. The next run should route clock nets on met3 and met4 with the
+tree's non-default rule and estimate them the same way in the tree stage.
+The Gray buses pass at both corners (worst delay 1.013 ns and spread
+0.435 ns, against 10 ns and 1.5 ns). The clock script's utilization sum
+counts decaps and fill on a routed database (97.0%) and needs to leave
+them out.

@@ -30,7 +30,7 @@ Placement p6, clock tree t4 and global route r5 meet every target on
 estimated parasitics, and global routing has no overflow. Detailed routing
 is not closed. Run r7 ended its passes with 44 router markers and 7 antenna
 nets and was lost to a fault in the route report before its database was
-saved; run r8 repeats it (`runs/route.rst`). Finish, ECO, GDS, hand-off
+saved; run r8 repeats it (`runs/route.rst`). On the extracted wires of r8 the clock trees are about 2 ns slower than the tree stage estimated, which misses the insertion and skew targets. Finish, ECO, GDS, hand-off
 views and the whole sign-off run have therefore not run on a routed
 layout, and the design is **not signed off**. `signoff/pending` lists every
 open check with its reason. Continuous integration passes (run c5, commit
@@ -49,11 +49,11 @@ and are estimates.
 | starting utilization | 45% | 45.0% at the floorplan | p6, 3fa61e8 | met |
 | placed cells | about 36,000 | 36,817, taps aside (synthesis 36,361) | p6, 3fa61e8 | 2.3% over, see `runs/size.rst` |
 | setup at ss with OCV, placed, ideal clocks | slack >= 0 | worst lclk +1.346 ns, pclk +2.912, aclk +3.175, rclk +5.362 | p6, 3fa61e8 | met |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.11 to 0.23 ns lanes, 0.32 lclk, 0.26 pclk, 0.27 aclk | t4, 3fa61e8 | met (estimated parasitics) |
-| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.28 to 2.36 lanes, 3.16 lclk, 3.03 pclk, 2.96 aclk (latest register) | t4, 3fa61e8 | met (estimated parasitics) |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.11 to 0.23 ns lanes, 0.32 lclk, 0.26 pclk, 0.27 aclk on estimated wires (t4); 0.33 to 0.53 lanes, 1.17 lclk, 1.25 aclk, 1.28 pclk extracted (r8) | t4 3fa61e8, r8 01cb4c8 | open: missed on extracted wires |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.28 to 2.36 lanes, 3.16 lclk, 3.03 pclk, 2.96 aclk on estimated wires (t4); with extracted wires 2.97 to 3.37 lanes, 5.47 lclk, 5.52 aclk, 5.57 pclk, derated (r8) | t4 3fa61e8, r8 01cb4c8 | open: missed on extracted wires |
 | setup and hold at ss and ff after the tree | slack >= 0 | setup +1.253 ns, hold +0.103 ns, estimated parasitics | t4, 3fa61e8 | open until routed |
 | test_clk spread of domain means in shift | reported, no limit | 0.131 ns at ss, 0.053 ns at ff; shift hold +0.108 ns at ff | t4, 3fa61e8 | reported |
-| Gray bus delay and spread | 10 ns, 1.5 ns | 0.84 ns, 0.29 ns on estimated parasitics | t1, cf28d64 netlist | open until routed |
+| Gray bus delay and spread | 10 ns, 1.5 ns | 1.013 ns, 0.435 ns with extracted parasitics at both corners | r8 after twelve passes, 01cb4c8 | met on the routed database, final open |
 | static IR drop | 3% per rail | not measured | none | open |
 | global route overflow | none | 0, 4,514,042 um of wire | r6, b0fd9b1 | met |
 | detailed route, DRC, LVS, antennas | clean | 44 markers and 7 antenna nets after twelve passes and an antenna round, database lost | r7, 2540aec | open |
