@@ -271,3 +271,11 @@ The Gray buses pass at both corners (worst delay 1.013 ns and spread
 0.435 ns, against 10 ns and 1.5 ns). The clock script's utilization sum
 counts decaps and fill on a routed database (97.0%) and needs to leave
 them out.
+
+The whole route stage of r8 ended after 4,601 s and saved its database
+with 39 markers and 7 antenna nets left for the repair stage::
+
+    route: 39 routing violations and 7 antenna nets left for the repair stage
+
+The repair stage, finish, ECO, GDS, hand-off views and the whole sign-off
+run did not run on it.

@@ -33,7 +33,7 @@ t4      3fa61e8   clock tree      1.253     0.00     0.103  n/a       n/a    n/r
 r5      3fa61e8   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     196 s   Routing run r5
 r6      b0fd9b1   detailed route  n/r       n/r      n/r    0         8      n/r         n/r     >60 min Routing run r6
 r7      2540aec   detailed route  n/r       n/r      n/r    0         44     n/r         n/r     86 min  Routing run r7
-r8      01cb4c8   detailed route  n/r       n/r      n/r    0         13     n/r         n/r     43 min  Routing run r8
+r8      01cb4c8   detailed route  n/r       n/r      n/r    0         39     n/r         n/r     4,601 s Routing run r8
 c5      603bab6   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     966 s   (continuous integration)
 ======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======  ================
 

@@ -30,7 +30,7 @@ Placement p6, clock tree t4 and global route r5 meet every target on
 estimated parasitics, and global routing has no overflow. Detailed routing
 is not closed. Run r7 ended its passes with 44 router markers and 7 antenna
 nets and was lost to a fault in the route report before its database was
-saved; run r8 repeats it (`runs/route.rst`). On the extracted wires of r8 the clock trees are about 2 ns slower than the tree stage estimated, which misses the insertion and skew targets. Finish, ECO, GDS, hand-off
+saved. Run r8 repeated it and saved its database with 39 markers and 7 antenna nets for the repair stage, which has not run (`runs/route.rst`). On the extracted wires of r8 the clock trees are about 2 ns slower than the tree stage estimated, which misses the insertion and skew targets. Finish, ECO, GDS, hand-off
 views and the whole sign-off run have therefore not run on a routed
 layout, and the design is **not signed off**. `signoff/pending` lists every
 open check with its reason. Continuous integration passes (run c5, commit
@@ -56,7 +56,7 @@ and are estimates.
 | Gray bus delay and spread | 10 ns, 1.5 ns | 1.013 ns, 0.435 ns with extracted parasitics at both corners | r8 after twelve passes, 01cb4c8 | met on the routed database, final open |
 | static IR drop | 3% per rail | not measured | none | open |
 | global route overflow | none | 0, 4,514,042 um of wire | r6, b0fd9b1 | met |
-| detailed route, DRC, LVS, antennas | clean | 44 markers and 7 antenna nets after twelve passes and an antenna round, database lost | r7, 2540aec | open |
+| detailed route, DRC, LVS, antennas | clean | 39 markers and 7 antenna nets after twelve passes and an antenna round; repair stage not run | r8, 01cb4c8 | open |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | mutant run, 036d671 | met |
 | coverage | 90% of lines and branches | 99.47% of lines, 98.77% of branches | coverage run, 7952a93 | met |
 
