@@ -202,8 +202,10 @@ if {[llength $pclk_south] > 0} {
 }
 
 # aclk
-# Every aclk register is held with the register block at the east end, so one root
-# buffer beside the mux feeds a short spine there.
+# One root buffer beside the mux at the east end feeds a spine at the median height of
+# the aclk registers. With the crossing rules of the floorplan on, every aclk register
+# lies with the register block and the spine is short; without them (the default) the
+# aclk side of each crossing lies near its source and the spine crosses the die.
 set aclk_root_net [[[dict get $roots aclk] findITerm X] getNet]
 set aclk_sinks [dict get $domains aclk registers]
 set aclk_y [median [lmap iterm $aclk_sinks {lindex [centre $iterm] 1}]]

@@ -239,11 +239,17 @@ hold_in_region registers [list $registers_west $core_y0 [expr {$packet_x - $halo
 # the deskew at even distances from the four lanes
 # Its grant to each lane's read register is combinational, and with the deskew east of
 # the middle the paths to lanes 0 and 3 were the worst of lclk after routing.
+# This region and the two crossing rules below are off by default. With them the
+# placement does not route: a short global route overflows 5,602 times with all three
+# (placement a1), 2,514 without the deskew region (p1) and 194 without any (p3). The
+# registers region is only 311 x 528 um, and it took the 1,113 aclk registers of every
+# crossing with their logic. Without the rules the aclk tree reaches 3.44 ns at ss once
+# its trunk repeaters stand 2,000 um apart (trial ts2000), under the 3.5 ns limit.
 set middle_y0 [expr {$core_y0 + $lane_region_height + 10.0}]
 set middle_y1 [expr {$row_y - $halo_um}]
 set deskew_x [expr {$lane0_centre_um + 1.5 * $lane_pitch_um}]
 set deskew_width [env_or DESKEW_REGION_WIDTH 650.0]
-if {[env_or DESKEW_REGION 1]} {
+if {[env_or DESKEW_REGION 0]} {
   hold_in_region deskew [list [expr {$deskew_x - $deskew_width / 2}] $middle_y0 \
     [expr {$deskew_x + $deskew_width / 2}] $middle_y1] [list u_deskew.]
 }
@@ -256,12 +262,12 @@ if {[env_or DESKEW_REGION 1]} {
 set pixel_x [expr {$die_width / 2.0 + 250.0}]
 set pixel_width [env_or PIXEL_REGION_WIDTH 600.0]
 set sides {}
-if {[env_or PIXEL_REGION 1]} {
+if {[env_or PIXEL_REGION 0]} {
   hold_in_region pixel [list [expr {$pixel_x - $pixel_width / 2}] $middle_y0 \
     [expr {$pixel_x + $pixel_width / 2}] $middle_y1] [list u_pixel.]
   set sides {pclk pixel}
 }
-if {[env_or CROSSING_SIDES 1]} {
+if {[env_or CROSSING_SIDES 0]} {
   set sides [concat {aclk registers} $sides]
 } else {
   set sides {}
