@@ -1,6 +1,7 @@
 NUM_THREADS ?= 8
 PLACE_MODE ?= timing
-NETLIST ?= build/flow/synth.v
+# the netlist of this flow folder's own synthesis unless a stand-in is named
+NETLIST ?= $(FLOW_DIR)/synth.v
 SDC ?= constraints/func.sdc
 SIGNOFF_JOBS ?= 4
 CI_CHECKS ?= lock,design,bench,coverage,mutants

@@ -190,8 +190,18 @@ if {![regexp {antenna violations \(nets\) (\d+)} [read $channel] -> count]} {
 close $channel
 set antennas [antenna_nets $antenna_report $count]
 puts "route_repair: $left markers and [llength $antennas] antenna nets after detailed routing"
+
+# convergence
+# A round must leave fewer markers and antenna nets together than the best database so far,
+# or the rounds stop and the best one is kept. In run f1 the first round took 39 markers and
+# 7 antenna nets to 18 and 51, and two more rounds of about half an hour each ended at 21
+# and 48. Each round's database is written, so that the best can be kept.
+set best_round 0
+set best_count [expr {$left + [llength $antennas]}]
+set best_left $left
+set best_antennas [llength $antennas]
 set round 0
-while {($left > 0 || [llength $antennas] > 0) && $round < 3} {
+while {($left > 0 || [llength $antennas] > 0) && $round < 3 && $best_round == $round} {
   incr round
   set nets [lsort -unique [concat [nets_at [markers $report]] $antennas]]
   puts "route_repair: round $round reroutes [llength $nets] nets"
@@ -223,17 +233,33 @@ while {($left > 0 || [llength $antennas] > 0) && $round < 3} {
   file delete $antenna_report
   set antennas [antenna_nets $antenna_report [check_antennas -report_file $antenna_report]]
   puts "route_repair: round $round leaves $left markers and [llength $antennas] antenna nets"
+  write_db $out/route_repair_$round.odb
+  if {$left + [llength $antennas] < $best_count} {
+    set best_round $round
+    set best_count [expr {$left + [llength $antennas]}]
+    set best_left $left
+    set best_antennas [llength $antennas]
+  } else {
+    puts "route_repair: round $round is not better than round $best_round, the rounds stop"
+  }
 }
-set antenna_count [llength $antennas]
+set left $best_left
+set antenna_count $best_antennas
 
 set summary [open $reports/route_repair.rpt w]
-puts $summary "repair rounds $round"
+puts $summary "repair rounds $round, database of round $best_round kept (0: detailed routing itself)"
 puts $summary "detailed route violations $left"
 puts $summary "antenna violations (nets) $antenna_count"
 close $summary
 puts [read [open $reports/route_repair.rpt]]
 
-write_db $out/route_repaired.odb
+if {$best_round == $round} {
+  write_db $out/route_repaired.odb
+} else {
+  set kept [expr {$best_round == 0 ? "$out/route.odb" : "$out/route_repair_$best_round.odb"}]
+  file copy -force $kept $out/route_repaired.odb
+  puts "route_repair: $kept kept as $out/route_repaired.odb"
+}
 
 # Like detailed routing, the stage keeps its database when violations remain, so that the
 # later stages and the sign-off run show every open item with its figure.

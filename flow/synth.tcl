@@ -2,7 +2,9 @@ yosys -import
 
 set ::env(YOSYS_MAX_THREADS) 4
 set start [clock seconds]
-set out build/flow
+# The netlist goes to the stage's own folder. Written always to build/flow, it left the
+# trials in other folders placing the netlist of an older RTL.
+set out [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 file mkdir $out
 
 # kit cells and macros
