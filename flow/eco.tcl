@@ -124,11 +124,15 @@ filler_placement -prefix DECAP_ $decaps
 connect_supplies
 
 # detailed route
+# The router runs the repair stage's pass count, and a pin without an access point
+# (DRT-1231) has its net rerouted as there. Markers and antenna nets left over count the
+# whole layout, those from before the round too.
+source flow/route_common.tcl
 set violations 0
 set antenna_nets 0
 if {[dict size $touched] > 0} {
   set_thread_count [env_or ROUTE_THREADS 14]
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  route_detailed $reports/eco_drc.rpt
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
 }
@@ -162,7 +166,14 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sk
   $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
 
-if {[llength $misses] > 0 || $violations > 0 || $antenna_nets > 0} {
-  puts "eco: FAIL $violations routing violations, $antenna_nets antenna nets, [llength $misses] loose supply pins"
+# Like the routing stages, the round keeps its database when markers or antenna nets
+# remain, so that sign-off shows each with its figure. A loose supply pin stops the flow.
+if {[llength $misses] > 0} {
+  puts "eco: FAIL [llength $misses] loose supply pins, first [lrange $misses 0 9]"
   exit 1
+}
+if {$violations > 0 || $antenna_nets > 0} {
+  puts "eco: NOT CLEAN, $violations routing violations, $antenna_nets antenna nets"
+} else {
+  puts "eco: clean"
 }

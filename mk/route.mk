@@ -20,7 +20,7 @@ route: route-global
 
 # the nets at the router's last markers, rerouted
 route-repair: route
-	@$(STAGE) route-repair $(FLOW)/route_repaired.odb flow/common.tcl flow/route_repair.tcl $(FLOW)/route.odb.hash \
+	@$(STAGE) route-repair $(FLOW)/route_repaired.odb flow/common.tcl flow/route_repair.tcl flow/route_common.tcl $(FLOW)/route.odb.hash \
 	  ROUTE_THREADS=$(ROUTE_THREADS) -- \
 	  $(OPENROAD) flow/route_repair.tcl
 
@@ -36,7 +36,7 @@ extract: finish
 
 # the last repair on the routed layout, which writes the final database, DEF and netlists
 eco: extract
-	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl $(FLOW)/finish.odb.hash \
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/route_common.tcl $(FLOW)/finish.odb.hash \
 	  $(FLOW)/extracted/edp_rx_ff.spef.hash $(SDC) $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
 	  $(OPENROAD) flow/eco.tcl
 
