@@ -7,7 +7,7 @@ read_sdc $func_sdc
 
 wire_model
 routing_layers
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_16}
+set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ tee -variable sdc_messages [list read_sdc $func_sdc]
 
 wire_model
 routing_layers
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_16}
+set_dont_use $dont_use_cells
 
 # global placement
 # plain runs in CI leave out the timing-driven and routability-driven passes

@@ -52,6 +52,7 @@ dfflibmap -liberty $liberty -dont_use sky130_fd_sc_hd__edfxtp_* -dont_use sky130
 select -assert-none t:\$_DLATCH*
 
 # logic for delay at the slow corner
+# and2_0 stays out for the npc notch that flow/common.tcl describes.
 # The 5 ns target lies well below the 9.4 ns logic budget of lclk. ABC then shortens every
 # cone for under 1% more area, which leaves the margin to wires and the scan mux.
 set constraints $out/abc.constr
@@ -62,7 +63,7 @@ close $channel
 abc -liberty $liberty -constr $constraints -D 5000 \
     -dont_use sky130_fd_sc_hd__lpflow_* -dont_use sky130_fd_sc_hd__probe* \
     -dont_use sky130_fd_sc_hd__clkdlybuf* -dont_use sky130_fd_sc_hd__dlygate* \
-    -dont_use sky130_fd_sc_hd__dlymetal*
+    -dont_use sky130_fd_sc_hd__dlymetal* -dont_use sky130_fd_sc_hd__and2_0
 opt_clean
 
 # per unit count

@@ -72,11 +72,12 @@ in the eastern middle band (x 2,500 to 4,000 um), where 250 by 100 um bins
 hold 35 to 47% cell area and up to 8,300 pins. Both runs were stopped
 after the global route.
 
-Placements on the present netlist
----------------------------------
+Placements after RTL freeze
+---------------------------
 
-Runs a1 and b1 placed the netlist with the changes after RTL freeze
-(commit d12d012, 36,877 cells after scan replacement) in the frozen
+Runs a1 and b1 (commit d12d012) placed a netlist with the function changes
+after RTL freeze but without the tracker's redesign (36,877 cells after
+scan replacement) in the frozen
 outline, at the placement densities 0.55 and 0.40. A short global route of
 five congestion iterations on each placed database, without the tree,
 compares placements in about a minute:
@@ -132,6 +133,30 @@ of the specification, which is the fault the region was meant to remove.
 Setup at ss after the tree's repair is positive on every clock (worst
 +0.096 ns on ``lclk``, TNS 0), and hold at ff is at least +0.107 ns.
 
+Trunk spacing (trials ts1500 and ts2000)
+----------------------------------------
+
+The scan database of p3 took the tree again with the trunk repeaters
+1,500 and 2,000 um apart, with the flow of commit cd00e25 otherwise. Each
+repeater is a stage of about 0.5 ns at ss, more than the wire between two
+of them, so fewer stages give the earlier latest register. Figures are at
+ss on estimated wires, from ``reports/cts_clocks.rpt``, and setup slack at
+ss after the tree's repair:
+
+=======  ==============  ==============  ==============  ==============
+trial    lclk (ns)       pclk (ns)       aclk (ns)       worst setup
+=======  ==============  ==============  ==============  ==============
+p3t      2.919 - 3.587   2.790 - 3.025   3.804 - 4.056   +0.096 (lclk)
+ts1500   2.547 - 3.206   2.894 - 3.116   3.461 - 3.730   +0.210 (lclk)
+ts2000   2.690 - 3.350   2.710 - 2.939   3.188 - 3.437   +0.186 (lclk)
+=======  ==============  ==============  ==============  ==============
+
+Hold at ff stays at or above +0.103 ns in both. The flow takes 2,000 um
+(commit 90cdec5), which puts every clock under 3.5 ns on estimated wires
+without the crossing regions, and turns the regions off by default, since
+their placement does not route. The lane trees do not use the trunks and
+are unchanged.
+
 What failed or did not run
 --------------------------
 
@@ -147,3 +172,12 @@ What failed or did not run
   run went on to the tree.
 - The first placements p1 to p3 were lost, because ``flow/place.tcl`` was
   edited while they ran and the timer read a cut script.
+- Runs a1, b1, p1, p3, p3t and the trials ts1500 and ts2000 read the
+  netlist that synthesis had left in ``build/flow``, which came from the
+  RTL of commit f1b41fc: the function changes after freeze without the
+  tracker's redesign and its review fixes. Synthesis wrote there whatever
+  the flow folder, and a run in another folder took that file as a stand-in
+  without synthesising its own RTL. The netlist of the present RTL has
+  37,770 cells after scan replacement, 893 more (run l1). Synthesis now
+  writes to the folder of its run, and the netlist defaults to that
+  folder's own.
