@@ -10,8 +10,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # capacity kept back per layer
 # met1 keeps most of its tracks for pin access. At 0.45 the global router put 30% of its
 # demand on met1, and detailed routing stalled on met1 shorts, so horizontal runs go to met3.
-# met2 loses room to the vias down to met1.
-foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.70 0.35 0.10 0.10}] {
+# met2 loses room to the vias down to met1. With 0.70, 0.35, 0.10 and 0.10 the tree of run l1
+# (the tracker's redesign added 893 cells to the dense east of the middle band) ended global
+# routing with 366 overflows, 263 of them on met4, after 50 iterations and ten minutes; with
+# 0.60, 0.30, 0.05 and 0.05 the same tree routed without overflow in 48 s on 4.62 m of wire
+# (trial grt_b), and met1 took 36% of its capacity against 41% before.
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.60 0.30 0.05 0.05}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
