@@ -9,8 +9,8 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows L1 to L4 are faults of the layout that run f1 and the trials
-after it showed. Every fix of a function fault is part of the block
+in them. Rows L1 to L6 are faults of the layout and the flow that run f1
+and the trials after it showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -165,10 +165,20 @@ specification and of Ports and Registers.
    * - L3
      - The ``aclk`` sides of the lane handshakes lay along the whole south band, so the ``aclk`` tree spanned the die on a 3.77 mm trunk from one clkbuf_8, and the planted ``lclk`` and ``pclk`` trunks had no repeaters. Insertion at ss reached 5.2 to 5.6 ns against 3.5.
      - high
-     - Every ``aclk`` register is held with the register block and the ``pclk`` side of each crossing with the pixel output. Planted clock wires are cut every 1,100 um by a clkbuf_16, taps sit on a spine, the ``pclk`` channel has its own driver and the lane gates are fed directly.
-     - Trials x1 to x5 on estimated wires (``lclk`` still 3.666 ns in trial x3); no routed run yet
+     - Planted clock wires are cut every 2,000 um by a clkbuf_16 (first every 1,100 um), taps sit on a spine, the ``pclk`` channel has its own driver and the lane gates are fed directly. Holding every ``aclk`` register with the register block and the ``pclk`` side of each crossing with the pixel output met the limit on estimated wires but did not route (row L4), and is off by default.
+     - Trials x1 to x5 and ts1500 and ts2000 on estimated wires, run l1
    * - L4
      - With the region changes of L3 and the deskew held at even distances from the lanes, the placement does not route: a short global route gives 5,602 overflows (run a1) against 169 for trial w1, which had the wire model alone.
      - high
-     - Open. Without the deskew region the overflow halves (placement p1, 2,514), and without any region change it is 194 (p3), so the regions must take another form, such as more room for the logic between the crossing registers.
-     - Trials x1 and x3, placements a1, p1 and p3 with their short global routes
+     - The regions are off by default. The registers region is 311 x 528 um and took the 1,113 ``aclk`` registers of every crossing with their logic; without the deskew region the overflow halves (placement p1, 2,514), and without any region change it is 194 (p3). In their place the trunk repeaters stand 2,000 um apart, which brings the ``aclk`` tree over the die to 3.437 ns and ``lclk`` to 3.350 ns at ss on estimated wires (trial ts2000, from 4.056 and 3.587 at 1,100 um).
+     - Trials x1 and x3, placements a1, p1 and p3 with their short global routes, trials ts1500 and ts2000, run l1
+   * - L5
+     - The one npc.2 marker of run f1, at (3844.30, 295.28), is a decap_12 abutting the west edge of an and2_0. The nitride poly cut of and2_0 steps up 0.16 um inside that edge, and the decap's band reaches the edge, which leaves a notch of 0.16 um against the rule's 0.27 um. Over every pair of the netlist's cells and the families that the flow adds, abutted in R0 and MY, markers come only with and2_0 (the five decaps and 18 logic cells) and with conb_1 (five logic cells).
+     - medium
+     - and2_0 is kept out of synthesis and of every repair (nine cells more after synthesis). conb_1 keeps its padding of one site, whose gap takes a fill_1 without npc.
+     - ``scripts/npc_pairs.py`` (``doc/reports/npc_pairs.txt``, which holds the pair of f1's marker); the DRC of the next routed run, since run l1 still holds and2_0
+   * - L6
+     - Synthesis wrote its netlist to ``build/flow`` whatever the flow folder, and a run in another folder took that file as a stand-in without synthesising its own RTL. Placements a1, b1, p1 and p3, tree p3t and trials ts1500 and ts2000 therefore placed the netlist of the function changes without the tracker's redesign (36,877 cells after scan replacement, against 37,770).
+     - medium
+     - Synthesis writes to the folder of its run, and the netlist defaults to that folder's own.
+     - Run l1, from synthesis in a clean checkout

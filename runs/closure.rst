@@ -157,6 +157,52 @@ without the crossing regions, and turns the regions off by default, since
 their placement does not route. The lane trees do not use the trunks and
 are unchanged.
 
+Run l1
+------
+
+Run l1 is ``make signoff`` in a clean checkout from an empty build folder,
+on the present RTL (37,770 cells after scan replacement) and the flow of
+commit 2cb9b20, which holds the trunk spacing of 2,000 um, the regions off
+by default, the repair stage's convergence rule and the ECO round's pass
+limit. Placement took 1,263 s on 12 threads (40,844 placed cells, 46% of
+the core, worst setup at ss -0.706 ns on ``lclk`` before the tree), scan
+152 s (chains of 1,259 to 1,262 flops, six lockup latches, ends 760 to
+1,019 um from their pins) and the tree 320 s. On estimated wires at ss:
+
+=======  ==============  ========  ============================
+clock    arrival (ns)    skew      setup at ss after repair
+=======  ==============  ========  ============================
+lclk     2.658 - 3.319   0.661     +0.063
+pclk     2.756 - 2.996   0.240     +1.794
+aclk     3.089 - 3.342   0.253     +0.249
+lanes    2.380 - 2.665   0.168 -   +3.474 and more
+                         0.207
+=======  ==============  ========  ============================
+
+Hold at ff after the tree is at least +0.102 ns in func and in shift.
+
+Global routing with the former layer adjustments (0.70, 0.35, 0.10 and
+0.10 of met1 to met4) ended after 50 iterations and ten minutes with 366
+overflows (met1 5, met3 98, met4 263), and the stage stopped the run, as it
+should. The listed congested edges lie at x 3,100 and x 3,770 between
+y 0 and 540, the dense east of the middle band, where 250 by 100 um bins
+hold 50 to 59% cell area and the tracker's redesign added its cells. Three
+global routes of the same tree compared other adjustments:
+
+=======  ========================  ==========  ===========  ==========
+trial    met1, met2, met3, met4    overflow    wire (m)     time
+=======  ========================  ==========  ===========  ==========
+l1       0.70, 0.35, 0.10, 0.10    366         5.16         9 min 47 s
+grt_a    0.70, 0.25, 0.10, 0.05    354         n/r          9 min 4 s
+grt_b    0.60, 0.30, 0.05, 0.05    0           4.62         48 s
+grt_c    as l1, 100 iterations     stopped at iteration 55
+=======  ========================  ==========  ===========  ==========
+
+More room on the vertical layers alone (grt_a) did not help, so the
+horizontal demand set the overflow. The flow takes the adjustments of
+grt_b (commit 2cb9b20), under which met1 carries 36% of its capacity
+against 41% before, and run l1 went on from its tree with them.
+
 What failed or did not run
 --------------------------
 
