@@ -1,12 +1,33 @@
 source flow/common.tcl
 
+# modes
+# The func round repairs the finished layout and writes the final database. The shift round
+# then repairs hold in scan shift on that database, since the shift SDC alone times the scan
+# paths and test_si, and writes it again. Each round is a session of its own, because one
+# session holds one mode's constraints.
+set mode [env_or ECO_MODE func]
+switch $mode {
+  func {
+    set input $out/finish.odb
+    set sdc $func_sdc
+    set tag eco
+  }
+  shift {
+    set input $out/final.odb
+    set sdc constraints/shift.sdc
+    set tag eco_shift
+  }
+  default {
+    error "eco: ECO_MODE is func or shift, not $mode"
+  }
+}
 set source [env_or ROUTE_FROM cts]
-read_db $out/finish.odb
+read_db $input
 read_libraries
 if {$source eq "cts"} {
   set ::clock_tree_built 1
 }
-read_sdc $func_sdc
+read_sdc $sdc
 if {$source eq "cts"} {
   set_propagated_clock [all_clocks]
 }
@@ -51,9 +72,12 @@ foreach net [$block getNets] {
 # ECO_REPAIR=0 leaves the repair out and writes the finished layout as the final one.
 remove_fillers
 global_route -start_incremental
-if {[env_or ECO_REPAIR 1]} {
+if {[env_or ECO_REPAIR 1] && $mode eq "func"} {
   repair_design -max_wire_length $max_wire_um
   repair_timing -setup -hold -hold_margin 0.03
+} elseif {[env_or ECO_REPAIR 1]} {
+  # shift setup has over 16 ns to spare, so hold repair may spend some of it
+  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 } else {
   puts "eco: ECO_REPAIR is 0, no repair"
 }
@@ -74,7 +98,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $reports/eco_placement.rpt
+check_placement -verbose -report_file_name $reports/${tag}_placement.rpt
 
 # nets to reroute
 set touched [dict create]
@@ -114,7 +138,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # decaps and fill
 # They go back before detailed routing, as in the route stage.
@@ -132,9 +156,9 @@ set violations 0
 set antenna_nets 0
 if {[dict size $touched] > 0} {
   set_thread_count [env_or ROUTE_THREADS 14]
-  route_detailed $reports/eco_drc.rpt
+  route_detailed $reports/${tag}_drc.rpt
   set violations [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+  set antenna_nets [check_antennas -report_file $reports/${tag}_antennas.rpt]
 }
 set misses [unconnected_supplies]
 
@@ -142,7 +166,7 @@ set misses [unconnected_supplies]
 # New nets carry no extracted parasitics, so the figures after the round hold only until
 # the ECO database is extracted again.
 set after [violations]
-set summary [open $reports/eco_summary.rpt w]
+set summary [open $reports/${tag}_summary.rpt w]
 puts $summary [format "%-34s %10s %10s" figure before after]
 foreach label {"setup wns (ns)" "setup tns (ns)" "hold wns (ns)" "hold tns (ns)"
                "slew, load and fanout violations"} was $before now $after {
@@ -155,7 +179,7 @@ if {[dict size $touched] == 0} {
   puts $summary "nothing changed"
 }
 close $summary
-puts [read [open $reports/eco_summary.rpt]]
+puts [read [open $reports/${tag}_summary.rpt]]
 
 # database, def and netlists
 # The plain netlist leaves out cells without logic. The one with supplies keeps every cell,

@@ -34,11 +34,13 @@ extract: finish
 	  $(FLOW)/finish.odb.hash constraints/func.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) -- \
 	  bash -c 'for view in ss tt ff; do VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(FLOW)/extracted VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done'
 
-# the last repair on the routed layout, which writes the final database, DEF and netlists
+# the last repair on the routed layout, which writes the final database, DEF and netlists:
+# a round in func, then a round for hold in shift on its database
 eco: extract
 	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/route_common.tcl $(FLOW)/finish.odb.hash \
-	  $(FLOW)/extracted/edp_rx_ff.spef.hash $(SDC) $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
-	  $(OPENROAD) flow/eco.tcl
+	  $(FLOW)/extracted/edp_rx_ff.spef.hash $(SDC) constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
+	  bash -c "$(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl"
 
 gds: eco
 	@$(STAGE) gds $(FLOW)/final.gds flow/gds.py $(FLOW)/final.odb.hash $(VIEWS) -- \
