@@ -20,6 +20,8 @@ file mkdir $reports
 set_thread_count [env_or NUM_THREADS 8]
 
 # cells kept out of repair and the tree builder
+# The pattern takes probec_p_8 as well as probe_p_8: in run l1 the ECO's repair used a
+# probec_p_8 as a wire buffer, whose shapes up to met5 stayed off the supply grid.
 # *_16 stays out because in the leaves and data paths the larger cell only adds input load
 # and area (the planted trunks use clkbuf_16 by name). and2_0 stays out because its nitride
 # poly cut (npc) leaves a notch of 0.16 um against the kit's rule of 0.27 um (npc.2) when any
@@ -27,7 +29,7 @@ set_thread_count [env_or NUM_THREADS 8]
 # (doc/reports/npc_pairs.txt), and the one npc.2 marker of run f1 was a decap_12 west of an
 # and2_0. The only other cell in those pairs, conb_1, meets logic cells alone, and its
 # padding of one site leaves room for a fill_1, which has no npc.
-set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_16
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_16
   sky130_fd_sc_hd__and2_0}
 
 # the run-time copies under the views folder take precedence, because the kit's
