@@ -32,6 +32,25 @@ set_thread_count [env_or NUM_THREADS 8]
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_16
   sky130_fd_sc_hd__and2_0}
 
+# probe cells out of the netlist
+# repair_design put a probe_p_8 and a probec_p_8 into run l1's ECO as long-wire repeaters
+# although both were set dont_use, which broke the grid check and the scan walk. Each is
+# swapped for a buf_8, which has the same pins, ahead of legalization.
+proc swap_probe_cells {} {
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sky130_fd_sc_hd__probe* [[$inst getMaster] getName]]} {
+      if {![$inst swapMaster $buffer]} {
+        error "no buf_8 in place of [$inst getName] ([[$inst getMaster] getName])"
+      }
+      incr swapped
+    }
+  }
+  puts "probe cells swapped for buf_8: $swapped"
+  return $swapped
+}
+
 # the run-time copies under the views folder take precedence, because the kit's
 # Liberty limits address and mask slew to 0.04 ns and its LEF has no antenna areas
 proc sram_view {macro pattern} {

@@ -74,10 +74,13 @@ remove_fillers
 global_route -start_incremental
 if {[env_or ECO_REPAIR 1] && $mode eq "func"} {
   repair_design -max_wire_length $max_wire_um
+  swap_probe_cells
   repair_timing -setup -hold -hold_margin 0.03
+  swap_probe_cells
 } elseif {[env_or ECO_REPAIR 1]} {
   # shift setup has over 16 ns to spare, so hold repair may spend some of it
   repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+  swap_probe_cells
 } else {
   puts "eco: ECO_REPAIR is 0, no repair"
 }
