@@ -10,7 +10,7 @@ export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR ECO_REPAIR
 # global routing and antenna repair, judged on its overflow before detailed routing starts
 route-global: $(ROUTE_FROM)
 	@$(STAGE) route-global $(FLOW)/route_global.odb flow/common.tcl flow/route_global.tcl \
-	  $(FLOW)/$(ROUTE_FROM).odb.hash ROUTE_FROM=$(ROUTE_FROM) -- \
+	  $(FLOW)/$(ROUTE_FROM).odb.hash $(SDC) $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) -- \
 	  $(OPENROAD) flow/route_global.tcl
 
 route: route-global
