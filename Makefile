@@ -22,7 +22,7 @@ VIEWS = $(foreach macro,$(SRAMS),build/views/$(macro).lef build/views/$(macro)_T
 # a stand-in netlist skips synthesis
 NETLIST_STAGE = $(if $(filter $(FLOW)/synth.v,$(NETLIST)),synth,views)
 
-.PHONY: views synth floorplan pdn place check-floorplan early bench test test-long ci
+.PHONY: views synth floorplan pdn place check-floorplan early bench test test-long test-mutants ci
 
 views:
 	@$(STAGE) views build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef flow/sram_views.tcl -- \
@@ -72,6 +72,10 @@ test:
 # the stored packet count up to its limit, too long for CI
 test-long:
 	bash tests/run_long.sh
+
+# the rate-step mutants in tests/cases/mutants, each on a scratch copy of rtl/, must fail frame_lock
+test-mutants:
+	bash tests/run_mutants.sh
 
 # sign-off checks run beside the flow; together they hold 12 threads.
 # each recipe line has its own shell, so the result comes back through a file

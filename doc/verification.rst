@@ -85,9 +85,10 @@ run                        checks
                            hold the mean of ``pclk`` within 50 ppm of the M/N rate, and every word within 150
                            ppm, with no line-buffer overflow or underflow and bit-exact pixels. With
                            ``LOOP_SHIFT`` at 0F0Fh the lock must hold for 12 updates.
-rate steps                 Short frames with ``pclk`` following the word, lanes 0.5% slow. An Mvid step of 0.19% must leave
-                           the updates 1,024 cycles apart. After a ``PLL_BASE`` write for the new rate, an
-                           Mvid step of 1% up and then one down must each give a pulse with ``PLL_BASE`` off
+rate steps                 Short frames with ``pclk`` following the word, lanes 0.5% slow. Mvid steps of 0.19%, one
+                           up before the 1% steps and one down after them, must leave every update from the
+                           change on 1,024 cycles after the last. After a ``PLL_BASE`` write for the new rate,
+                           an Mvid step of 1% up and then one down must each give a pulse with ``PLL_BASE`` off
                            the update period, and the next update more than 1,024 cycles later, close to
                            ``PLL_BASE``, with bit-exact pixels after it.
 ``+test=irq``              Each interrupt source, a clearing write meeting a new event, and ``irq`` falling

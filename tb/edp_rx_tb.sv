@@ -1581,32 +1581,37 @@ module edp_rx_tb;
     rate_steps();
   endtask
 
-  task automatic rate_steps();
+  // A change of Mvid within 1/256 keeps the loop running at its own period. Every update from
+  // the change on is checked, because a false restart is back on the period within a frame.
+  task automatic small_step(input int mvid);
     logic [23:0] word;
     int cycles;
     int frame;
-    wait_frame_checked(0, "tracker rate start");
-
-    // a change of Mvid within 1/256 keeps the loop running at its own period
+    int updates = 0;
     next_update(cycles, word);
-    format.mvid = 15430;
+    format.mvid = mvid;
     source.format = format;
     frame = source.frame;
-    while (source.frame < frame + 3)
-      @(posedge lclk);
-    check_msa("Mvid up 0.19%");
-    next_update(cycles, word);
-    repeat (4) begin
+    while (source.frame < frame + 3 || updates < 8) begin
       next_update(cycles, word);
+      updates++;
       if (cycles != 1024)
-        fail($sformatf("update %0d lclk cycles after the last one across an Mvid step of 0.19%%, expected 1024", cycles));
+        fail($sformatf("Mvid step to %0d: update %0d lclk cycles after the last one, expected 1024", mvid, cycles));
     end
+    check_msa($sformatf("Mvid step to %0d", mvid));
+  endtask
+
+  task automatic rate_steps();
+    wait_frame_checked(0, "tracker rate start");
+    small_step(15430);
 
     // A step of 1% is a new rate, up and then down. The word goes to PLL_BASE at once, off
     // the update period, and the filter starts again from an output frame start with the
     // integral cleared.
     rate_step(15584);
     rate_step(15430);
+
+    small_step(15400);
     expect_register(REG_VIDEO_ERRORS, 32'h0000ffff, 0, "line buffer overflows across the rate steps");
   endtask
 
