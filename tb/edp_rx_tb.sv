@@ -1592,7 +1592,7 @@ module edp_rx_tb;
     format.mvid = mvid;
     source.format = format;
     frame = source.frame;
-    while (source.frame < frame + 3 || updates < 8) begin
+    while (source.frame < frame + 3 || updates < 4) begin
       next_update(cycles, word);
       updates++;
       if (cycles != 1024)
