@@ -151,7 +151,7 @@ specification and of Ports and Registers.
      - The pull-in time was met only by the start of the first passing 40-update window, whose end came at 1.60 ms (±0.5%) and 1.74 ms (±1%) against 1.5 ms, and one early window passed only because the overshoot averaged out. A loss of alignment left the error counting delivered pixels against a stopped prediction. The seed of the word was not stated. A new MSA with a ratio about 20% away (a refresh-rate switch) gave an error peak near 2,700 pixel times against 224. Medium and low: the ±0.5% was not derived and the requirements' own case sat on its edge, behaviour beyond it was missing, the line-buffer margins could not be derived from the section, resets and gain writes during the pull-in, gain ranges and saturations, lowering one gain alone halved the damping, and the locked bounds, PLL delay and signs were left open.
      - high (four), medium (six), low (three)
      - The requirement is ±1.0% with every window ending 2.0 ms or more after the first update within 50 ppm of the predicted rate (1.74 ms in the model, 0.26 ms to spare), and the offset is derived from its sources (0.77%). The filter holds on a loss of alignment and resumes only after a reference taken at an output frame start, as the RTL already did. The seed is ``PLL_BASE``, added at every update. A ratio more than 1/256 away now loads ``PLL_BASE``, clears the integral and restarts tracking at the next output frame start (RTL change). Both shifts are taken with the error sample and shifts above 12 act as 12 (RTL change). The plan now states the resets, saturations, planned fill and both margins, the behaviour above the range, the locked bounds, a PLL settling limit of three updates and the rule of lowering ``loop_shift_i`` by two per step of ``loop_shift_p``. Left open: the fast side, offsets above 1% and PLL delay are shown in the reference model only (verification plan, Known gaps).
-     - ``+test=tracker`` (1% slow start, alignment lost at the error peak, the window check from 2.0 ms, words in lock, ``LOOP_SHIFT`` 0F0Fh), ``+test=tracker_rate`` (Mvid steps of 0.19%, and of 1% up and down), the reference model's pull-in self-test at ±0.5% and ±1%
+     - ``+test=tracker`` (1% slow start, alignment lost at the error peak, the window check from 2.0 ms, words in lock, ``LOOP_SHIFT`` 0F0Fh), the rate steps of ``+test=frame_lock`` (Mvid steps of 0.19% and of 1%, each up and down) with ``make test-mutants``, the reference model's pull-in self-test at ±0.5% and ±1%
    * - L1
      - Placement repair and the clock tree estimated wires from the technology LEF, at 0.078 to 0.086 fF/um, while extraction of run f1 gave 0.166 to 0.208 fF/um. Every estimate was half the real load, and run f1 ended with 12,050 slew misses and setup at -2.625 ns.
      - high

@@ -132,6 +132,37 @@ limit of 12 ``lclk`` cycles, and checks that every Gray bus changes at most
 one bit per source clock edge. It also runs the unit test of ``apb_regs``
 listed under Concurrent requests.
 
+``make test-mutants`` applies each patch in ``tests/cases/mutants`` to a
+scratch copy of ``rtl/``, builds the testbench on the copy and runs
+``+test=frame_lock``, which holds the rate steps. The clean RTL must pass
+first, and the target fails on a mutant that passes. The patches change the
+bounds of the tracker's rate-step detection. Each copy takes about eight
+minutes to build on two cores, so the target runs outside continuous
+integration. ``+test=tracker_rate``, which runs the same steps after its
+own bring-up, was run by hand on the same builds.
+
+==========================  ====================================  =================================  =================================
+mutant                      change                                commit f853876                     commit 52ae562
+==========================  ====================================  =================================  =================================
+none                        clean RTL                             passes                             passes
+``rate_lower_bound_kept``   lower bound never updated             fails at the 1% step down          fails at the 1% step down
+``rate_upper_bound_new``    upper bound taken from the new Mvid   fails at the 1% step up            fails at the 1% step up
+``rate_lower_bound_tight``  lower bound without its margin        passes                             fails at the 0.19% step down
+``rate_upper_bound_tight``  upper bound without its margin        passes                             fails at the 0.19% step up
+==========================  ====================================  =================================  =================================
+
+Each row holds for both ``+test=frame_lock`` and ``+test=tracker_rate``.
+The failures at a 1% step report an update 1,024 cycles after the last
+instead of ``PLL_BASE`` off the period (for example ``Mvid step to 15430:
+pll_freq 9638422 1024 cycles after the last update, expected PLL_BASE
+9643750 off the update period``), and those at a 0.19% step an update 54
+to 103 cycles after the last. On f853876 the target reported
+``rate_lower_bound_tight`` as a survivor and failed, and
+``rate_upper_bound_tight``, built by hand from its patch, passed both runs
+too. The small step was then checked only from three frames after the
+change, by which time a false restart was back on the period, and no small
+step went down.
+
 ``+test=packet_count_limit`` runs outside the sign-off list because it is
 long. It sends 65,600 header-only packets in the vertical blanking of a
 40-line frame while the ring is read empty, and ``PKT_COUNT`` must then read
@@ -224,9 +255,23 @@ The following weaknesses are known and not yet covered or fixed.
   sending SR until three lines after the lane reset ends.
 - Two mutants of the tracker's rate-step bounds (the lower bound never
   updated, the upper bound taken from the new Mvid) survived the draw at
-  commit 60fadd3, which tested upward steps only. Commit 5117cc4 adds the
-  downward step and a check of the restart, and no mutant run has yet shown
-  that they are caught.
+  commit 60fadd3, which tested upward steps only. ``make test-mutants``
+  showed both caught by the rate steps of ``+test=frame_lock`` on commit
+  52ae562, and the same patches applied to commit f853876 showed them
+  caught there as well (Own tests). The run on f853876 also let through a lower
+  and an upper bound without the 1/256 margin, which the rate steps now
+  catch with a 0.19% step down and a check of every update from each small
+  step on. These four mutants run only in ``make test-mutants``, outside
+  continuous integration, and the sign-off mutant check was not run on
+  commit 52ae562.
+- The twelve sign-off runs took 43 s of wall time together at commit
+  52ae562 (``signoff run signoff/edp_rx.toml --only lock,design,bench``,
+  on a machine with a load average near 10), over the 40 s above which the
+  bench check notes that gate simulation and mutants slow down.
+  ``+test=tracker`` alone took 21 s and ``+test=frame_lock`` 2.6 s. The
+  second small step and the shorter first one together add 11 µs of
+  simulated time to ``+test=frame_lock`` (331 µs against 320 µs at commit
+  f853876). The total at f853876 was not measured.
 - The BS latency bound is derived by counting registers in the block
   specification, section BS latency, and the sampled worst case holds one
   ``lclk`` cycle more than that count without metastability. The cycle is
