@@ -12,12 +12,6 @@ read_sdc $func_sdc
 set_dft_config -max_chains 8 -clock_mixing clock_mix
 scan_replace
 
-# a tie cell for each load
-# Synthesis shares one conb_1 among every load of a value, and in run l1 one of them drove
-# the write masks of all seven SRAMs across the die, at 7.98 ns of slew at ss.
-repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
-repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
-
 # core size from the scan netlist
 set block [ord::get_db_block]
 set cell_area 0.0

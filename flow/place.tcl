@@ -40,6 +40,12 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# a tie cell beside each load
+# Synthesis shares one conb_1 among every load of a value, and in run l1 one of them drove
+# the write masks of all seven SRAMs across the die, at 7.98 ns of slew at ss.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
