@@ -9,8 +9,8 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows L1 to L6 are faults of the layout and the flow that run f1
-and the trials after it showed. Every fix of a function fault is part of the block
+in them. Rows L1 to L9 are faults of the layout and the flow that runs f1
+and l1 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -182,3 +182,18 @@ specification and of Ports and Registers.
      - medium
      - Synthesis writes to the folder of its run, and the netlist defaults to that folder's own.
      - Run l1, from synthesis in a clean checkout
+   * - L7
+     - The ECO round's repair_design took a probec_p_8 and a probe_p_8 as long-wire repeaters in run l1. Their met3 to met5 shapes were cut off from the supply grid and shorted to it, the scan walk stopped at one of them, and the abstract did not cover their met5. The dont_use pattern ``probe_*`` missed probec_p_8, and probe_p_8 was taken although it matched.
+     - high
+     - The pattern is ``probe*``, and the ECO swaps any probe cell that repair still takes for a buf_8 before legalization.
+     - Both probe cells of l1's final database swapped by the same procedure; the next full run
+   * - L8
+     - Synthesis maps each constant to one shared conb_1, and in run l1 one cell drove the write masks of all seven SRAMs and 63 other loads over the die, at 7.978 ns of slew at ss against 0.1 ns at the SRAM pins.
+     - high
+     - Placement gives each tie load its own conb_1 after global placement.
+     - 82 ties legalized on l1's placed database; the next full run
+   * - L9
+     - Global routing read no SDC, so the router found no clock net and the rule that keeps clock nets on met3 and met4 did nothing. In run l1, ``lclk`` skew grew from 0.661 ns on estimated wires to 1.428 ns extracted, and 87 clock pins missed the 150 ps slew at tt.
+     - high
+     - Global routing reads the libraries and the SDC, and finds 1,847 clock nets on l1's tree.
+     - Trial grt_clk (no overflow in 3 minutes); the next full run

@@ -8,8 +8,9 @@ edge. The block has no partitions, so its timing views are complete at its
 boundary. Its function, ports and registers are specified in Ports and
 Registers, and its structure in the block specification.
 
-Every figure below was measured on the routed database of run f1 (commit
-80d5f7d). The layout will change in later runs, and each table that holds
+The figures below were measured on the routed database of run l1 (commit
+2cb9b20) where a table names l1, and of run f1 (commit 80d5f7d) where it
+names f1. The layout will change in later runs, and each table that holds
 measured figures names its run, so that it can be replaced as a whole.
 Figures on SRAM paths rest on the kit's typical-only SRAM views and are
 estimates.
@@ -113,27 +114,27 @@ clock                   period (ns)  source                       uncertainty (n
 
 The insertion delay below is the latest arrival at a register clock pin, and
 the skew the spread of those arrivals, with the SDC's 5% derate and the
-extracted parasitics of run f1. SRAM clock pins are not counted. The ss
-figures are the project's clock report, and the tt and ff figures come from
-``scripts/boundary_timing.tcl`` run at one corner a session on the same
-database. The specification's targets are 3.0 ns and 0.5 ns on the lane
+hand-off parasitics of run l1. SRAM clock pins are not counted. The figures
+come from ``scripts/boundary_timing.tcl`` run at one corner a session, and
+at ss they equal the project's clock report. The specification's targets are 3.0 ns and 0.5 ns on the lane
 clocks and 3.5 ns and 0.8 ns on the others, measured at ss.
 
 ==========  ===================  ===================  ===================
-run f1      ss insertion, skew   tt insertion, skew   ff insertion, skew
+run l1      ss insertion, skew   tt insertion, skew   ff insertion, skew
 ==========  ===================  ===================  ===================
-``rclk0``   2.964, 0.485         1.591, 0.270         1.020, 0.164
-``rclk1``   2.979, 0.328         1.600, 0.184         1.024, 0.108
-``rclk2``   3.323, 0.401         1.789, 0.230         1.136, 0.135
-``rclk3``   3.376, 0.537         1.800, 0.304         1.149, 0.193
-``lclk``    5.226, 0.934         2.809, 0.480         1.754, 0.277
-``aclk``    5.492, 1.233         3.007, 0.765         1.847, 0.446
-``pclk``    5.577, 1.294         3.010, 0.686         1.899, 0.434
+``rclk0``   2.668, 0.215         1.438, 0.122         0.924, 0.076
+``rclk1``   2.741, 0.308         1.477, 0.181         0.945, 0.108
+``rclk2``   2.876, 0.232         1.545, 0.137         0.984, 0.085
+``rclk3``   2.939, 0.310         1.563, 0.190         0.995, 0.122
+``lclk``    3.924, 1.428         2.157, 0.791         1.367, 0.471
+``aclk``    4.420, 0.812         2.469, 0.509         1.554, 0.304
+``pclk``    3.314, 0.437         1.819, 0.264         1.165, 0.157
 ==========  ===================  ===================  ===================
 
-In run f1 the trees of ``lclk``, ``aclk`` and ``pclk`` and two lane trees
-miss their targets at ss. These figures will change when the trees are
-built again.
+In run l1 the trees of ``lclk`` and ``aclk`` miss their targets at ss,
+because global routing did not route their nets as clock nets on met3 and
+met4. The lane trees and ``pclk`` meet theirs. These figures will change
+when the trees are routed again.
 
 Port timing
 -----------
@@ -146,46 +147,45 @@ output drives 30 fF.
 
 The slack is the worst over the interface's ports with the budget as input
 or output delay. Setup is the worst case at ss and hold at ff, from
-``scripts/boundary_timing.tcl`` on the database and extracted parasitics of
-run f1. Reset ports are bounded to 10 ns and carry no hold check.
+``scripts/boundary_timing.tcl`` on the database and hand-off parasitics of
+run l1. Reset ports are bounded to 10 ns and carry no hold check.
 
 ======================  ============  ==========================  ===================  ===================
-run f1                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
+run l1                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
 ======================  ============  ==========================  ===================  ===================
-lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.300               +0.626
-lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.260               +0.556
-lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.573               +0.523
-lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.534               +0.555
-APB inputs              ``aclk``      input 0 min, 9.0 max        −1.497               +0.245
-APB outputs             ``aclk``      output 0 min, 9.0 max       +7.685               +0.329
-pixel output            ``pclk``      output 0 min, 5.9 max       +5.067               +0.181
-``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +1.220               +0.563
-resets                  own clock     10 ns to every domain       +4.425
+lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.146               +0.674
+lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.196               +0.645
+lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.320               +0.596
+lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.416               +0.636
+APB inputs              ``aclk``      input 0 min, 9.0 max        +0.273               +0.268
+APB outputs             ``aclk``      output 0 min, 9.0 max       +7.657               +0.536
+pixel output            ``pclk``      output 0 min, 5.9 max       +5.213               +0.290
+``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +1.244               +0.836
+resets                  own clock     10 ns to every domain       +3.259
 ======================  ============  ==========================  ===================  ===================
 
-The APB inputs miss their budget at ss in run f1, on the path from
-``apb_paddr`` through the read decode to the ``apb_prdata`` register, which
-sits on an early branch of the ``aclk`` tree. Hold at ss is positive on
-every interface, at least +0.066 ns (lane 2).
+Every interface meets its budget in run l1. The APB inputs, which missed
+by 1.497 ns at ss in run f1, have 0.273 ns to spare on the path from
+``apb_paddr`` through the read decode to the ``apb_prdata`` register. Hold
+at ss is positive on every interface, at least +0.284 ns (lane 2).
 
 Mean clock arrival
 ~~~~~~~~~~~~~~~~~~
 
 The budgets above count from these arrivals, which the chip must add to its
 own clock latency when it times the paths to and from the block. They are
-the mean arrivals at the registers that the sign-off command reported for
-run f1.
+the mean arrivals at the registers in run l1, from the same script.
 
 ==========  ==========  ==========  ==========
-run f1      ss (ns)     tt (ns)     ff (ns)
+run l1      ss (ns)     tt (ns)     ff (ns)
 ==========  ==========  ==========  ==========
-``rclk0``   2.670       1.430       0.922
-``rclk1``   2.702       1.450       0.933
-``rclk2``   2.995       1.610       1.025
-``rclk3``   2.954       1.573       1.006
-``lclk``    4.550       2.465       1.553
-``aclk``    4.750       2.547       1.575
-``pclk``    4.608       2.487       1.565
+``rclk0``   2.549       1.370       0.883
+``rclk1``   2.608       1.398       0.895
+``rclk2``   2.753       1.474       0.942
+``rclk3``   2.819       1.492       0.952
+``lclk``    3.419       1.868       1.195
+``aclk``    3.976       2.170       1.376
+``pclk``    3.172       1.728       1.113
 ==========  ==========  ==========  ==========
 
 Resets

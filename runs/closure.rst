@@ -203,6 +203,103 @@ horizontal demand set the overflow. The flow takes the adjustments of
 grt_b (commit 2cb9b20), under which met1 carries 36% of its capacity
 against 41% before, and run l1 went on from its tree with them.
 
+Routing of run l1
+~~~~~~~~~~~~~~~~~
+
+Global routing then took 178 s without overflow on 4,623,793 um, and its
+antenna repair inserted 6,635 diodes. Detailed routing on twelve threads
+ended its twelve passes without a marker (25,865 at the first pass, 451 at
+the sixth), on 3,670,300 um and 424,487 vias. It left 120 nets over the
+antenna ratio. The second antenna round repaired them and routed again,
+from 8,307 markers down to 3 (two met1 spacing markers at x 3,770 to
+3,791, one met1 short to vssd1 at (2609.28, 429.52)), and left 4 antenna
+nets, one of them the clock net ``clock_leaf_clone_105_out``. The stage took
+4,372 s. On met1 to met4 it laid 1,150,533, 947,183, 1,405,733 and
+156,904 um.
+
+The repair stage rerouted the 70 nets at those markers. Its detailed route
+stopped on a pin without an access point (DRT-1231), and the second
+attempt, after the net of that pin was rerouted, began at 45,135 markers
+and ended its twelve passes at 18,540 with 70 antenna nets. The new
+convergence rule then stopped the rounds and kept the routed database
+itself (3 markers, 4 antenna nets). The stage took 3,572 s, nearly all of
+it in that round. The same stop in run f1 also began its second attempt
+at about 22,700 markers, so an aborted detailed route seems to leave the
+routes of many nets behind it undone; why it does has not been found.
+
+ECO of run l1
+~~~~~~~~~~~~~
+
+The ECO round read the finished layout with the parasitics extracted at
+each corner. Before it, setup at ss was -0.355 ns (20 endpoints, worst
+``u_tracker.fraction[6]``) and hold -0.003 ns, with 1,884 slew, load and
+fanout violations over the three corners. It resized or added 395 cells
+(144 buffers for slew and load, 10 hold buffers, 3 cells resized for setup)
+and rerouted 654 nets in 1,276 s. Detailed routing went from 5,113
+markers at its first pass to 10 (six met1 and met2 spacing markers, four
+met1 shorts), and 12 nets are over the antenna ratio, against 3 and 4
+before the round. On the estimated wires of the new nets it leaves setup at
+-0.002 ns, hold at +0.033 ns and 541 slew, load and fanout violations.
+
+::
+
+    figure                                 before      after
+    setup wns (ns)                         -0.355     -0.002
+    setup tns (ns)                         -4.446     -0.002
+    hold wns (ns)                          -0.003      0.033
+    slew, load and fanout violations         1884        541
+
+Sign-off of run l1
+~~~~~~~~~~~~~~~~~~
+
+The sign-off run read the final database of the func ECO round, with the
+recording of ``runs/signoff.csv``, beside ``make handoff`` and the own
+checks. Setup and hold in func pass at every corner, and so do port skew,
+``constrained`` and ``exceptions``, whose pending rows it asked to remove.
+The scan outputs are now timed in func against the clock that ends each
+chain. The remaining misses and their causes:
+
+- Hold in shift at tt, -0.011 ns from ``test_si[6]`` to
+  ``u_tracker.pll_freq[10]_reg/SCD``, one endpoint. The ECO repaired hold
+  in func alone. Its new shift round (commit f853876), run on l1's final
+  database, took shift hold from -0.281 ns to +0.033 ns with two cells in
+  about 25 minutes on three threads, and its reroute left 0 markers where
+  the func round had left 10.
+- Slew over the limit on 422 pins at ss, 235 at tt and 126 at ff, worst
+  the write masks of SRAM slice 5 at 7.978 ns against the 0.1 ns set for
+  those pins. Synthesis maps constants to one conb_1 a value, and that one
+  cell drove the write masks of all seven SRAMs over the die together with
+  63 other loads. Placement now gives each tie load its own cell after
+  global placement (commit 2cfb5b8: 63 high and 19 low on this netlist,
+  legalized on l1's placed database). Done at the floorplan first (commit
+  a09cc3e), the unplaced ties failed the power grid's connectivity check
+  in continuous integration.
+- Clock-pin slew at tt of 249 ps against 150 on 87 of 10,089 pins, and in
+  the own clock report ``lclk`` at 3.924 ns with 1.428 ns of skew and
+  ``aclk`` at 4.420 ns with 0.812 ns, where the tree had given 3.319 and
+  0.661, and 3.342 and 0.253, on estimated wires. Global routing read no
+  SDC, so it found no clock net (``GRT-0019 Found 0 clock nets``) and the
+  setting that keeps clock nets on met3 and met4 did nothing. With the SDC
+  read (commit f3717ca) it finds 1,847 clock nets and routes l1's tree
+  without overflow in 3 minutes (trial grt_clk). The lanes (2.668 to
+  2.939 ns, skew at most 0.310) and ``pclk`` (3.314 ns, skew 0.437) meet
+  their limits extracted.
+- Grid, LVS, the scan shift simulation and the hand-off LEF check all fail
+  on two probe cells, a probec_p_8 (``wire11884``) and a probe_p_8
+  (``wire12852``), that the ECO's repair_design inserted as long-wire
+  repeaters. The dont_use pattern ``probe_*`` missed probec_p_8, and
+  probe_p_8 was taken although it matched. Their met3 to met5 shapes are
+  cut off from the grid and short to it, and the scan walk does not pass
+  them. The pattern is now ``probe*`` (commit 373491a), and the ECO swaps
+  any probe cell for a buf_8 before legalization (commit 1a32a84, which
+  swapped both on l1's final database).
+- Routing: 10 markers after the ECO round and the short of ``_11893_`` to
+  vssd1 left by detailed routing; LVS finds the same shorts.
+- 12 nets over the antenna ratio, worst 3,390.5 against 400 on met3.
+- The hand-off SDC check failed on warning 469, the SRAM stand-in's derate
+  above 2, which it now accepts (commit c82945e). Six Liberty arcs of
+  ``test_so`` in shift at ss differ from the timer by up to 11.8 ps.
+
 What failed or did not run
 --------------------------
 
