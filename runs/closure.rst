@@ -299,9 +299,40 @@ chain. The remaining misses and their causes:
 - The hand-off SDC check failed on warning 469, the SRAM stand-in's derate
   above 2, which it now accepts (commit c82945e). Six Liberty arcs of
   ``test_so`` in shift at ss differ from the timer by up to 11.8 ps.
+- DRC: 8 markers of 236 KLayout rules, six m1.2 and one m2.2 at the ECO
+  round's routing markers, and one npc.2 at (2638.18, 346.64), where a
+  decap_12 abuts the west edge of an and2_0, the pair of design review row
+  L5 that commit 825b614 removes.
+- IR drop: no figure, because the grid is not in one piece at the probe
+  cell.
+
+The verdict::
+
+    SIGNOFF FAIL edp_rx (not signed off): 18 passed; failed: grid, routing, ir,
+    lvs, constrained, exceptions; open: antenna, drc, slack, clocks, electrical
+
+It recorded ``runs/signoff.csv``: setup slack +0.031 ns, hold slack
+-0.011 ns, cell area 555,244 um2, wire 3,644,120 um and 146.6 mW. The run
+took about five hours of wall time from synthesis to the verdict, of which
+detailed routing 73 minutes, the repair stage 60, the ECO round 21 and the
+sign-off run 67.
 
 What failed or did not run
 --------------------------
+
+- Run l1's first ``make signoff`` stopped, as it should, at the global
+  route's overflow of 366. The run went on from its tree once the layer
+  adjustments had changed (commit 2cb9b20); synthesis ran again because its
+  script had changed, wrote the same netlist, and every stage up to the
+  tree was taken as it stood.
+- Run l1's ``make signoff`` was stopped after the GDS, and the hand-off,
+  the recording sign-off run and the own checks ran side by side from the
+  same build by hand, to save an hour. The own checks ended with the clock
+  report, the scan shift simulation and the hand-off checks failing.
+- The first continuous-integration run with tie cells per load (commit
+  a09cc3e) stopped at the power grid, because the unplaced ties failed its
+  connectivity check. The ties now come after global placement.
+- No full run has the flow changes made after run l1.
 
 - Trials x1 to x5 placed the netlist of RTL freeze, not the netlist with
   the changes after it.

@@ -12,26 +12,19 @@ tracker steers the video PLL. The controller reaches the registers over APB.
 
 ![Placed floorplan](doc/images/floorplan.png)
 
-The picture shows the timing-driven placement of run p6 (commit 3fa61e8):
-the six line-buffer SRAMs in a row, the packet SRAM at the east end, and
-the four lanes along the south edge above their pins, in lane order. It is
-drawn by `scripts/floorplan_picture.tcl` in the place stage.
+The timing-driven placement of run l1 (commit 2cb9b20), drawn by
+`scripts/floorplan_picture.tcl` in the place stage: the six line-buffer
+SRAMs in a row, the packet SRAM at the east end, the four lanes along the
+south edge above their pins, in lane order, and the densest logic in the
+east of the middle band.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of run f1 (commit 80d5f7d), drawn from its GDS by
+The routed layout of run l1 (commit 2cb9b20), drawn from its GDS by
 `scripts/layout_picture.py` (`make layout-picture`): met1 to met4 signal
-wiring over the same floorplan, with the met4 and met5 power straps.
-Worst paths per clock, mode and corner and the global-route summary of
-that run are in `doc/reports/worst_paths.txt`.
-
-![Placement of run a1](doc/images/placement_a1.png)
-
-The latest placement, run a1 (commit d12d012), drawn by
-`scripts/floorplan_picture.tcl` from its database: the present netlist with
-the deskew region at the middle of the lanes, the `pclk` side of the
-crossings beside it, and every `aclk` register in the register block west
-of the packet memory. This placement does not route yet (`runs/closure.rst`).
+wiring with the met4 and met5 power straps. Worst paths per clock, mode
+and corner and the global-route summary of that run are in
+`doc/reports/worst_paths.txt`.
 
 ## Status
 
@@ -42,63 +35,53 @@ changed only for a listed reason, each a row of the design review
 an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
-sections. The netlist has 36,877 cells after scan replacement against
+sections. The netlist has 37,770 cells after scan replacement against
 36,354 at freeze, and the floorplan keeps the frozen outline, a die of
 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x 1,156.00 um.
 
-The design is **not signed off**. One full pass has run to GDS and a whole
-sign-off run in both modes at every corner (run f1, commit 80d5f7d, RTL of
-freeze), and every check that it left open stands in `signoff/pending`
-with its figure. The recording run f3 (commit 78ac2a7, same layout) ends
-OPEN and wrote `runs/signoff.csv`. No layout of the present RTL and flow
-has been routed yet.
+The design is **not signed off**. Run l1 is `make signoff` from an empty
+build folder in a clean checkout of commit 2cb9b20, the first layout of
+the present RTL, and its sign-off run in both modes at every corner ends
+SIGNOFF FAIL (18 checks passed; grid, routing, IR drop, LVS,
+`constrained` and `exceptions` failed, the last two only on their stale
+pending rows; antenna, DRC, slack, clocks and electrical open) and
+recorded `runs/signoff.csv` (`runs/closure.rst`, section Run l1).
+Every check that it left open or failed now stands in `signoff/pending`
+with its figure and cause.
 
-What f1 showed (`runs/route.rst`, section on the repair stage):
+- Closed in l1: setup and hold in `func` at every corner (from -2.625 ns
+  of setup in run f1), port skew, `constrained` and `exceptions` (scan
+  outputs timed in `func`), crossings, equivalence, placement, power,
+  parasitics, corners, structure, RTL and gate-level simulation, bench,
+  coverage and mutants, and in the own checks the Gray bus report and
+  the reset simulation.
+- Open in l1, each with a cause found and a flow change committed after
+  the run, none yet through a full run:
+  - hold in `shift` at tt, -0.011 ns on one endpoint (`test_si[6]`),
+    for which the ECO now has a second round in `shift`;
+  - 422 slew misses at ss, nearly all the SRAM write masks, which one
+    shared tie cell drove over the die; each tie load now gets its own;
+  - clock-pin slew at tt (249 ps against 150 on 87 pins), lclk and aclk
+    insertion (3.924 and 4.420 ns against 3.5) and their skew (1.428 and
+    0.812 ns against 0.8), because global routing read no SDC, found no
+    clock nets and routed them on every layer; it now reads the SDC, and
+    1,847 clock nets keep to met3 and met4;
+  - grid, LVS, the scan shift simulation and the LEF check, all from two
+    probe cells that the ECO's repair took as long-wire repeaters; they
+    are now kept out and swapped if repair still takes them;
+  - 10 routing markers after the ECO round, which the shift round's
+    reroute of l1's final database took to 0, and 12 antenna nets;
+  - 8 DRC markers, seven at the ECO round's routing markers and one npc.2
+    where a decap abuts an and2_0, which synthesis and repair now leave
+    out;
+  - no IR drop figure, because the grid is not in one piece at the probe
+    cell.
 
-- Closed: LVS, routing connectivity, placement, power grid, static IR
-  drop, parasitics, corners, equivalence, structure, crossings, RTL and
-  gate-level simulation, bench, coverage and mutants.
-- Open: setup at ss (-2.625 ns), hold by up to 66 ps, 12,050 slew and
-  1,095 capacitance misses at ss, clock-pin slew at typical, port skew on
-  pclk, aclk and test_clk, 48 antenna nets, one DRC marker (npc.2),
-  `test_so` without an output delay in func, and the own clock report.
-- Causes: the flow's wire estimate was half the extracted capacitance,
-  the scan chains of the lanes ended 4 mm from their `test_so` pins on
-  unbuffered nets (the 4.4 mm net in the worst lane-0 path is the scan-out
-  wire of chain 0's last flop), and the planted clock trunks had no
-  repeaters. The repair stage did not converge in three rounds.
-
-What has changed since, and what it has shown:
-
-- Every estimating stage uses a wire model fitted to the f1 extraction,
-  and repair splits every net longer than 800 um.
-- The scan stage balances the chains to 1,219 to 1,221 flops with a lockup
-  latch at each change of clock tree and ends each within 948 um of its
-  `test_so` pin, and the func SDC times each `test_so` against the clock
-  that ends its chain (run k1, `runs/scan.rst`).
-- The clock trees have repeated trunks with taps on a spine, the lane
-  gates are fed directly, the `aclk` side of every crossing is held with
-  the register block and the `pclk` side with the pixel output, and the
-  deskew sits at even distances from the lanes. On estimated wires at ss
-  (trial x3 on the flow of commit a134e4c, `runs/closure.rst`) the latest register arrives at 3.666 ns
-  on lclk (limit 3.5), 3.010 on pclk, 2.511 on aclk and 2.650 on the
-  lanes (limit 3.0), from 4.022, 4.643, 2.627 and 2.948 in trial x1.
-- The placement of these trials does not route. Global routing of trial
-  x1 ended with an overflow of 5,435 where run r5 had none. Short global
-  routes of the placements (`runs/closure.rst`) put the cause in the
-  region changes: 5,602 overflows with them (run a1, commit d12d012),
-  2,514 without the deskew region (p1, commit c22e8a9) and 194 without any
-  of them (p3, commit c22e8a9, as trial w1 with 169). Without them p3 routes globally without overflow (clock nets on
-  met3 and met4), but its `aclk` registers spread over the die again and
-  the latest arrives at 4.056 ns (run p3t, commit c22e8a9). The regions
-  need another form before a
-  layout with them can be routed, and no detailed routing has run since f1.
-- The hand-off is built by `make handoff` with its own checks
-  (`doc/reports/handoff_checks.txt`), on the final database of run f1
-  (commit 80d5f7d): the abstract, netlists and SDC pass,
-  and 6 of 408 Liberty arcs miss the 10 ps bound (pending row
-  `handoff_checks`). The SRAM corner derates come from the kit's own cells
-  (`scripts/sram_derates.py`).
+The repair stage's reroute on a routed database does not converge: after
+a stop on a pin without an access point (DRT-1231) the second attempt
+began at 45,135 markers and ended at 18,540, so the stage now stops when
+a round is not better and keeps the best database, which in l1 was the
+detailed route itself.
 
 Continuous integration passes (run c7, commit c22e8a9, in a clean clone).
 It took 1,684 s, over the 20 minutes aimed at, on a machine busy with two
@@ -112,26 +95,27 @@ and are estimates.
 |---|---|---|---|---|
 | lane symbols per lane clock | 16 | 16.00 | bench workload, 7e1dc59 | met |
 | pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59 | met |
-| BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24 | own test R1, 7e1dc59 | met (sampled) |
+| BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24; 10.38 derived | own test R1, 7e1dc59 | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, 7e1dc59 | met |
-| starting utilization | 45% | 45.0% at the floorplan | p6, 3fa61e8 | met |
-| placed cells | about 36,000 | 36,817, taps aside (synthesis 36,361) | p6, 3fa61e8 | 2.3% over, see `runs/size.rst` |
-| setup at ss, routed, extracted | slack >= 0 | -2.625 ns (226 of 19,959 endpoints, 154.1 ns in all); worst per clock lclk -1.885, aclk -1.514, pclk +1.786, rclk +2.945 | f1, 80d5f7d | open |
-| hold at every corner, both modes | slack >= 0 | -0.035 ns func tt and ff (2 and 3 endpoints), -0.066 ns shift tt | f1, 80d5f7d | open |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.33 to 0.54 lanes (rclk3 0.537), 0.934 lclk, 1.233 aclk, 1.294 pclk (own clock report, final database extracted at max); 0.11 to 0.32 on estimated wires at t4 | f1, 80d5f7d | open |
-| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.96 to 3.38 lanes (rclk2 3.323, rclk3 3.376), 5.226 lclk, 5.492 aclk, 5.577 pclk, derated (own clock report, extracted); 2.28 to 3.16 on estimated wires at t4 | f1, 80d5f7d | open |
-| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | 0.536 pclk, 0.712 aclk, 1.440 test_clk | f1, 80d5f7d | open |
-| clock-pin slew at tt | 150 ps | 360.9 ps, 83 of 9,762 pins over | f1, 80d5f7d | open |
-| slew and capacitance | Liberty and SDC limits | 12,050 slew and 1,095 capacitance misses at ss, worst 11.7 ns and 844.7 fF | f1, 80d5f7d | open |
-| test_clk spread of domain means in shift | reported, no limit | 2.012 ns at ss on the final database (the own report holds it to 0.4 ns) | f1, 80d5f7d | reported |
-| Gray bus delay and spread | 10 ns, 1.5 ns | 1.005 ns worst delay (line_read, ss), 0.414 ns worst spread (pixel_count, ss), no hold cells, both corners | f1, 80d5f7d | met |
-| static IR drop | 3% per rail | 1.71% vccd1, 1.41% vssd1 (static, ideal supplies over the met5 pins) | f1, 80d5f7d | met |
-| global route overflow | none | 0, 4,514,042 um of wire | r6, b0fd9b1 | met |
-| DRC | clean | 1 marker (npc.2 at 3844.30, 295.28), 236 KLayout rules | f1, 80d5f7d | open |
-| LVS | clean | passes (SRAMs as black boxes) | f1, 80d5f7d | met |
-| antennas | clean | 48 nets, worst ratio 1,257 against 400 | f1, 80d5f7d | open |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | f1, 80d5f7d | met |
-| coverage | 90% of lines and branches | 99.47% of lines, 98.77% of branches | f1, 80d5f7d | met |
+| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l1, 2cb9b20 | met |
+| placed cells | about 36,000 | 40,844 placed, taps aside (synthesis 37,777) | l1, 2cb9b20 | 13% over, see `runs/size.rst` |
+| setup at ss, routed, extracted | slack >= 0 | +0.031 ns (lclk, `u_tracker.divisor[0]` to `ratio_gap[22]`); aclk +0.432, pclk +1.790, rclk +3.291 | l1, 2cb9b20 | met |
+| hold at every corner, both modes | slack >= 0 | func at least +0.033 ns (lclk at ff); shift -0.011 ns at tt on one endpoint (`test_si[6]`) | l1, 2cb9b20 | open |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.215 to 0.310 lanes, 0.437 pclk, 1.428 lclk, 0.812 aclk (own clock report, extracted at max) | l1, 2cb9b20 | open |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.668 to 2.939 lanes, 3.314 pclk, 3.924 lclk, 4.420 aclk, derated (own clock report, extracted) | l1, 2cb9b20 | open |
+| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l1, 2cb9b20 | met |
+| clock-pin slew at tt | 150 ps | 249.0 ps, 87 of 10,089 pins over | l1, 2cb9b20 | open |
+| slew and capacitance | Liberty and SDC limits | 422 slew and 29 capacitance misses at ss, worst 7.978 ns (SRAM write masks) and 191.5 fF | l1, 2cb9b20 | open |
+| test_clk spread of domain means in shift | reported, no limit | 0.684 ns at ss on the final database (the own report holds it to 0.4 ns) | l1, 2cb9b20 | reported |
+| Gray bus delay and spread | 10 ns, 1.5 ns | 0.974 ns worst delay (line_write, ss), 0.274 ns worst spread (line_write, ss), no hold cells, both corners | l1, 2cb9b20 | met |
+| static IR drop | 3% per rail | not computed, the grid is not in one piece at a probe cell of the ECO round (1.71% and 1.41% in run f1) | l1, 2cb9b20 | open |
+| global route overflow | none | 0, 4,623,793 um of wire | l1, 2cb9b20 | met |
+| detailed routing | clean | 10 markers and 12 antenna nets after the ECO round (3 and 4 before it) | l1, 2cb9b20 | open |
+| DRC | clean | 8 markers of 236 KLayout rules: six m1.2 and one m2.2 at the ECO round's routing markers, one npc.2 (a decap_12 west of an and2_0) | l1, 2cb9b20 | open |
+| LVS | clean | 4 shorts and 1 open, from two probe cells of the ECO round and the routing markers | l1, 2cb9b20 | open |
+| antennas | clean | 12 nets, worst ratio 3,390.5 against 400 | l1, 2cb9b20 | open |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20 | met |
+| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20 | met |
 
 The block is flat, so no flat-timing step across levels applies. The SDC
 sets no limit on clock-path slew, so no own clock-slew measurement is made.
@@ -156,14 +140,18 @@ The layout stages, one script each under `flow/`, are `make synth`,
 `make scan`, `make cts`, `make route-global`, `make route`,
 `make route-repair` (reroutes the nets at the router's last markers),
 `make finish`, `make extract` (parasitics for the ECO round),
-`make eco` (the last repair on the routed layout, which writes
-`build/flow/final.odb`; `ECO_REPAIR=0` leaves its repair out), `make gds`, `make views-handoff` (timing views,
+`make eco` (the last repair on the routed layout, a round in `func` and
+then a round for hold in `shift`, which writes `build/flow/final.odb`;
+`ECO_REPAIR=0` leaves their repair out), `make gds`, `make views-handoff` (timing views,
 abstract, netlists and SDC under `build/handoff/`) and `make layout-picture`. Each saves its database
 under `build/flow/` and is redone when the content of its inputs changes.
 `build/` may be a link to a cache folder.
 
 The checks are `make check-floorplan`, `make early`, `make bench`,
-`make test`, `make own-checks` and `make signoff`, which builds to GDS and
+`make test`, `make own-checks` and `make signoff`. Two longer own tests run
+outside continuous integration: `make test-long` (the packet count's
+saturation) and `make test-mutants` (four rate-step mutants of the tracker
+in scratch copies of the RTL, about 40 minutes). `make signoff` builds to GDS and
 the hand-off views, runs `signoff run signoff/edp_rx.toml` with both modes
 at every corner and then the project's own scripts (utilization, skew and
 insertion delay per domain with the shift-mode spread of `test_clk`, the
