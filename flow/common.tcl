@@ -32,6 +32,20 @@ set_thread_count [env_or NUM_THREADS 8]
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_16
   sky130_fd_sc_hd__and2_0}
 
+# libraries and constraints of a mode on a placed database
+# Once the tree is built, its clocks are propagated.
+proc read_constraints {sdc source} {
+  read_libraries
+  if {$source eq "cts"} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $sdc
+  if {$source eq "cts"} {
+    set_propagated_clock [all_clocks]
+  }
+  wire_model
+}
+
 # probe cells out of the netlist
 # repair_design put a probe_p_8 and a probec_p_8 into run l1's ECO as long-wire repeaters
 # although both were set dont_use, which broke the grid check and the scan walk. Each is

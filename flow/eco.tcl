@@ -23,15 +23,7 @@ switch $mode {
 }
 set source [env_or ROUTE_FROM cts]
 read_db $input
-read_libraries
-if {$source eq "cts"} {
-  set ::clock_tree_built 1
-}
-read_sdc $sdc
-if {$source eq "cts"} {
-  set_propagated_clock [all_clocks]
-}
-wire_model
+read_constraints $sdc $source
 routing_layers
 set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -8,15 +8,7 @@ read_db $out/$source.odb
 # The router finds the clock nets, which keep to met3 and met4, and the critical nets only
 # through the timer. Without them run l1 routed 0 clock nets as clocks, and its lclk skew
 # grew from 0.661 ns on estimated wires to 1.428 ns extracted.
-read_libraries
-if {$source eq "cts"} {
-  set ::clock_tree_built 1
-}
-read_sdc $func_sdc
-if {$source eq "cts"} {
-  set_propagated_clock [all_clocks]
-}
-wire_model
+read_constraints $func_sdc $source
 
 routing_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

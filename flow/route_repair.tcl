@@ -104,14 +104,7 @@ while {($left > 0 || [llength $antennas] > 0) && $round < 3 && $best_round == $r
   set nets [lsort -unique [concat [nets_at [markers $report]] $antennas]]
   puts "route_repair: round $round reroutes [llength $nets] nets"
   remove_fillers
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
+  reroute $nets
   if {[llength $antennas] > 0} {
     # On a routed database the repair runs one iteration (GRT-0121). Its diodes are
     # legalised among the placed cells, and a cell that moves leaves its wires behind,
