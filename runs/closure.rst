@@ -317,6 +317,35 @@ took about five hours of wall time from synthesis to the verdict, of which
 detailed routing 73 minutes, the repair stage 60, the ECO round 21 and the
 sign-off run 67.
 
+Run l2, up to global routing
+----------------------------
+
+Run l2 is ``make route-global`` from an empty build folder in a clean
+checkout of commit 32fad4a, which adds to l1's flow the fixes above:
+and2_0 left out, a tie cell for each load, the probe cells kept out, the
+ECO's shift round, and global routing with the SDC. It took 2,346 s on ten
+threads. Synthesis has no and2_0, and placement inserted 63 high and 19 low
+tie cells (40,986 placed cells, worst setup at ss -0.092 ns on ``lclk``
+before the tree). Global routing found 1,869 clock nets, routed them on
+met3 and met4 without overflow on 4,604,266 um and inserted 6,666
+diodes. On estimated
+wires at ss after the tree:
+
+=======  ==============  ========  ============================
+clock    arrival (ns)    skew      setup at ss after repair
+=======  ==============  ========  ============================
+lclk     2.714 - 3.389   0.675     +0.146
+pclk     2.685 - 2.913   0.228     +1.836
+aclk     3.331 - 3.659   0.328     +0.696
+lanes    2.247 - 2.672   0.256 -   +3.444 and more
+                         0.278
+=======  ==============  ========  ============================
+
+Hold at ff after the tree is at least +0.102 ns. The ``aclk`` tree comes
+0.317 ns later than in l1 on the same flow of trees, over its 3.5 ns limit
+already on estimated wires, so the placement of the ``aclk`` side of the
+crossings still sets it. Detailed routing did not run in this session.
+
 What failed or did not run
 --------------------------
 

@@ -57,6 +57,7 @@ grt_b   2cb9b20   global route    n/r       n/r      n/r    0         n/a    n/r
 l1      2cb9b20   sign-off (GDS)  +0.031    0.00     -0.01  0         8      555,244     40,844  ~5 h    Run l1
 grt_clk f3717ca   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     3 min   Run l1
 c10     2cfb5b8   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,842 s (continuous integration)
+l2      32fad4a   global route    +0.146    n/r      0.102  0         n/a    2,456,938   40,986  2,346 s Run l2
 ======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:

@@ -77,6 +77,13 @@ with its figure and cause.
   - no IR drop figure, because the grid is not in one piece at the probe
     cell.
 
+Run l2 (commit 32fad4a) took the flow with these changes from an empty
+build folder to global routing: no and2_0, 82 tie cells, 1,869 clock nets
+on met3 and met4 and no overflow. On estimated wires its `aclk` tree
+reaches 3.659 ns at ss, over the 3.5 ns limit before routing, and `lclk`
+3.389 ns (`runs/closure.rst`, section Run l2). Its detailed routing has
+not run.
+
 The repair stage's reroute on a routed database does not converge: after
 a stop on a pin without an access point (DRT-1231) the second attempt
 began at 45,135 markers and ended at 18,540, so the stage now stops when
