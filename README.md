@@ -90,10 +90,10 @@ began at 45,135 markers and ended at 18,540, so the stage now stops when
 a round is not better and keeps the best database, which in l1 was the
 detailed route itself.
 
-Continuous integration passes (run c10, commit 2cfb5b8, in a clean clone
-with an empty home). It took 1,842 s at low priority beside the hand-off
-and sign-off of run l1, over the 20 minutes aimed at; the sign-off checks
-beside the flow set that time.
+Continuous integration passes (run c11, commit 65ab5b5, in a clean clone
+with an empty home). It took 1,764 s at low priority beside the placement
+of run l2, over the 20 minutes aimed at; the sign-off checks beside the
+flow set that time.
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
