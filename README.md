@@ -35,7 +35,8 @@ changed only for a listed reason, each a row of the design review
 an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
-sections. The netlist has 37,770 cells after scan replacement against
+sections. The netlist has 37,770 cells after scan replacement (run l1,
+commit 2cb9b20) against
 36,354 at freeze, and the floorplan keeps the frozen outline, a die of
 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x 1,156.00 um.
 
