@@ -155,6 +155,21 @@ if {[dict size $touched] > 0} {
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/${tag}_antennas.rpt]
 }
+
+# antenna round
+# New repair buffers left 12 nets over the ratio in run l1. Diodes go in within this
+# session, right after the router, as in the route stage, whose in-session round took 120
+# nets to 4. The repair stage's round in a session of its own did not converge.
+set antenna_before $antenna_nets
+if {$antenna_nets > 0 && [env_or ECO_ANTENNAS 1]} {
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 30
+  filler_placement -prefix DECAP_ $decaps
+  connect_supplies
+  route_detailed $reports/${tag}_antenna_drc.rpt
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $reports/${tag}_antennas.rpt]
+}
 set misses [unconnected_supplies]
 
 # report
@@ -169,6 +184,7 @@ foreach label {"setup wns (ns)" "setup tns (ns)" "hold wns (ns)" "hold tns (ns)"
 }
 puts $summary "cells added or resized [llength $changed], removed $removed"
 puts $summary "nets rerouted [dict size $touched]"
+puts $summary "antenna nets after routing $antenna_before, after the antenna round $antenna_nets"
 puts $summary "detailed route violations $violations, antenna nets $antenna_nets"
 if {[dict size $touched] == 0} {
   puts $summary "nothing changed"
