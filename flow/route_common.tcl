@@ -25,32 +25,6 @@ proc antenna_nets {report count} {
   return $nets
 }
 
-# cell locations, to find the cells that a legalisation moved
-proc locations {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set found [$inst getName] [$inst getLocation]
-  }
-  return $found
-}
-
-proc moved_nets {before} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 # wires taken off the given nets, with new guides from the global router
 proc reroute {nets} {
   if {[llength $nets] == 0} {

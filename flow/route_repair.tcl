@@ -71,7 +71,7 @@ proc nets_at {markers} {
   return $nets
 }
 
-# antenna_nets, locations, moved_nets, reroute and route_detailed
+# antenna_nets, reroute and route_detailed
 source flow/route_common.tcl
 
 # repair rounds
@@ -105,20 +105,23 @@ while {($left > 0 || [llength $antennas] > 0) && $round < 3 && $best_round == $r
   puts "route_repair: round $round reroutes [llength $nets] nets"
   remove_fillers
   reroute $nets
-  if {[llength $antennas] > 0} {
-    # On a routed database the repair runs one iteration (GRT-0121). Its diodes are
-    # legalised among the placed cells, and a cell that moves leaves its wires behind,
-    # so the nets of every moved cell are rerouted too.
-    set before [locations]
-    repair_antennas -iterations 1 -ratio_margin 30
-    set moved [moved_nets $before]
-    puts "route_repair: round $round, [llength $moved] nets of cells moved by the diodes"
-    reroute $moved
-  }
   filler_placement -prefix DECAP_ $decaps
   connect_supplies
   set report $reports/route_repair_drc_$round.rpt
   route_detailed $report
+  set antenna_report $reports/route_repair_antennas_$round.rpt
+  file delete $antenna_report
+  if {[check_antennas -report_file $antenna_report] > 0} {
+    # Diodes go in only after the router has run in this session. Inserted straight after
+    # the incremental global route, as in run l1, they were followed by 18,599 markers,
+    # most of them on some 15 nets. The same reroute without them began at 862.
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 30
+    filler_placement -prefix DECAP_ $decaps
+    connect_supplies
+    set report $reports/route_repair_drc_${round}_antennas.rpt
+    route_detailed $report
+  }
   set left [drt::detailed_route_num_drvs]
   set antenna_report $reports/route_repair_antennas_$round.rpt
   file delete $antenna_report
