@@ -293,6 +293,31 @@ dict for {domain region} $sides {
   puts "floorplan: region $region takes $moved more $domain registers"
 }
 
+# aclk side of the lanes' crossings
+# Only the lanes' aclk registers (their settings and status and the aclk side of their
+# reset synchronizers) join the register block, so that the aclk spine ends at the link
+# status instead of crossing the die to lane 0. The rule is off by default.
+if {[env_or LANE_ACLK_EAST 0]} {
+  set group [$block findGroup registers]
+  set moved 0
+  foreach iterm [dict get $domains aclk registers] {
+    set inst [$iterm getInst]
+    set plain [plain_name $inst]
+    if {[string first "g_lane\[" $plain] != 0 && [string first "u_clocks.g_lane\[" $plain] != 0} {
+      continue
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+    incr moved
+  }
+  if {$moved == 0} {
+    error "floorplan: no lane aclk register found for the register block"
+  }
+  puts "floorplan: region registers takes $moved lane aclk registers"
+}
+
 # logic of each region
 # Flat synthesis names only the registers after their unit, and the placer keeps every cell
 # outside a group out of its region, so a unit's logic ended up piled on its region's edges.
