@@ -243,8 +243,8 @@ hold_in_region registers [list $registers_west $core_y0 [expr {$packet_x - $halo
 # placement does not route: a short global route overflows 5,602 times with all three
 # (placement a1), 2,514 without the deskew region (p1) and 194 without any (p3). The
 # registers region is only 311 x 528 um, and it took the 1,113 aclk registers of every
-# crossing with their logic. Without the rules the aclk tree reaches 3.44 ns at ss once
-# its trunk repeaters stand 2,000 um apart (trial ts2000), under the 3.5 ns limit.
+# crossing with their logic. The narrower rule after them, on by default, takes only the
+# lanes' aclk registers.
 set middle_y0 [expr {$core_y0 + $lane_region_height + 10.0}]
 set middle_y1 [expr {$row_y - $halo_um}]
 set deskew_x [expr {$lane0_centre_um + 1.5 * $lane_pitch_um}]
@@ -296,8 +296,10 @@ dict for {domain region} $sides {
 # aclk side of the lanes' crossings
 # Only the lanes' aclk registers (their settings and status and the aclk side of their
 # reset synchronizers) join the register block, so that the aclk spine ends at the link
-# status instead of crossing the die to lane 0. The rule is off by default.
-if {[env_or LANE_ACLK_EAST 0]} {
+# status instead of crossing the die to lane 0. The 188 registers took the latest aclk
+# register from 3.659 to 2.841 ns at ss on estimated wires (run l2, trial t1), and global
+# routing still ended without overflow.
+if {[env_or LANE_ACLK_EAST 1]} {
   set group [$block findGroup registers]
   set moved 0
   foreach iterm [dict get $domains aclk registers] {
