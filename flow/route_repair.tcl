@@ -112,9 +112,10 @@ while {($left > 0 || [llength $antennas] > 0) && $round < 3 && $best_round == $r
   set antenna_report $reports/route_repair_antennas_$round.rpt
   file delete $antenna_report
   if {[check_antennas -report_file $antenna_report] > 0} {
-    # Diodes go in only after the router has run in this session. Inserted straight after
-    # the incremental global route, as in run l1, they were followed by 18,599 markers,
-    # most of them on some 15 nets. The same reroute without them began at 862.
+    # Diodes go in only after the router has run in this session. Inserted straight
+    # after the incremental global route, as in run l1, they were followed by 18,599
+    # markers, most of them on some 15 nets. Without them the same round began at 862
+    # markers and ended with none.
     remove_fillers
     repair_antennas -iterations 1 -ratio_margin 30
     filler_placement -prefix DECAP_ $decaps

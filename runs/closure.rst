@@ -346,6 +346,51 @@ Hold at ff after the tree is at least +0.102 ns. The ``aclk`` tree comes
 already on estimated wires, so the placement of the ``aclk`` side of the
 crossings still sets it. Detailed routing did not run in this session.
 
+The lanes' aclk registers (trial ae1)
+-------------------------------------
+
+In l2 the ``aclk`` spine ran from the root at the east end across the die,
+because each lane's ``aclk`` registers (41 of settings and status and six
+of its reset synchronizers) lay in its lane region. The taps of lanes 0 to
+2 stood at x 680 to 2,777 um, and the latest register came 3.659 ns after
+the port at ss. Trial ae1 placed the netlist of l2 again with only those
+188 registers moved into the register block (floorplan option
+``LANE_ACLK_EAST``, commit a7845c7), on four threads. The ``aclk`` taps
+then stand at x 3,226 to 3,875 um, the crossing data to the lanes carries
+the distance under the SDC's 10 ns bound, and global routing ended
+without overflow on 4,635,392 um with 6,586 diodes (588 s). On estimated
+wires at ss after the tree:
+
+=======  ==============  ==============  ========================
+clock    l2 (ns)         ae1 (ns)        setup at ss, l2 and ae1
+=======  ==============  ==============  ========================
+lclk     2.714 - 3.389   2.881 - 3.293   +0.146, +0.035
+pclk     2.685 - 2.913   2.842 - 3.140   +1.836, +1.305
+aclk     3.331 - 3.659   2.644 - 2.841   +0.696, +1.039
+lanes    2.247 - 2.672   2.303 - 2.659   +3.444, +3.346
+=======  ==============  ==============  ========================
+
+Skew at ss fell from 0.675 to 0.412 ns on ``lclk`` and from 0.328 to
+0.197 ns on ``aclk``. Hold at ff after the tree is at least +0.101 ns, and
+the spread of the ``test_clk`` domain means in shift is 0.097 ns at ss.
+The option is on by default since commit 10b371a. It is the third attempt
+at the ``aclk`` insertion after the crossing regions (p1, which did not
+route) and the trunk spacing (ts2000).
+
+The repair stage's reroute (trial rp1)
+--------------------------------------
+
+In l1 the repair stage's first round rerouted 70 nets, inserted 19 diodes
+straight after the incremental global route, and the router's first pass
+found 18,599 markers, most of them on some 15 nets. Trial rp1 ran the same
+round on l1's ``route.odb`` without the diodes, on three threads: the
+first pass found 862 markers and the round ended with none and 2 antenna
+nets, against the 3 markers and 4 antenna nets of detailed routing. The diodes now go in only
+after the router has run in the session (commit 8dfd4a8), as in the route
+stage, whose round in the same session took 120 antenna nets to 4. The
+ECO rounds had no antenna repair, and run l1's ECO left 12 antenna nets.
+They now get the same round after their router (commit ce80689).
+
 What failed or did not run
 --------------------------
 
