@@ -389,7 +389,11 @@ nets, against the 3 markers and 4 antenna nets of detailed routing. The diodes n
 after the router has run in the session (commit 8dfd4a8), as in the route
 stage, whose round in the same session took 120 antenna nets to 4. The
 ECO rounds had no antenna repair, and run l1's ECO left 12 antenna nets.
-They now get the same round after their router (commit ce80689).
+They now get the same round after their router (commit ce80689). Trial
+eco1 ran the ECO's ``func`` round with it on l1's finished database and
+extracted parasitics, on three threads: the router left no marker and 14
+antenna nets, and the antenna round inserted 50 diodes and ended with 6
+markers and 1 antenna net, against 10 and 12 in l1's own round.
 
 What failed or did not run
 --------------------------
