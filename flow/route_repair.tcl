@@ -99,7 +99,13 @@ set best_count [expr {$left + [llength $antennas]}]
 set best_left $left
 set best_antennas [llength $antennas]
 set round 0
-while {($left > 0 || [llength $antennas] > 0) && $round < 3 && $best_round == $round} {
+# rounds
+# None by default. A round rerouted the nets at l1's markers from a first pass of 18,599
+# markers, and l4's 520 nets at the dense band west of the register block from 38,657, and
+# neither ended better than detailed routing. The ECO's router, which follows on the whole
+# layout, cleared l1's three markers (trial eco1).
+set rounds [env_or REPAIR_ROUNDS 0]
+while {($left > 0 || [llength $antennas] > 0) && $round < $rounds && $best_round == $round} {
   incr round
   set nets [lsort -unique [concat [nets_at [markers $report]] $antennas]]
   puts "route_repair: round $round reroutes [llength $nets] nets"
