@@ -207,7 +207,9 @@ if {[llength $misses] > 0} {
   puts "eco: FAIL [llength $misses] loose supply pins, first [lrange $misses 0 9]"
   exit 1
 }
-if {$violations > 0 || $antenna_nets > 0} {
+if {[dict size $touched] == 0} {
+  puts "eco: nothing rerouted, so the markers and antenna nets of the routed layout stand uncounted"
+} elseif {$violations > 0 || $antenna_nets > 0} {
   puts "eco: NOT CLEAN, $violations routing violations, $antenna_nets antenna nets"
 } else {
   puts "eco: clean"
