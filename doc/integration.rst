@@ -8,9 +8,9 @@ edge. The block has no partitions, so its timing views are complete at its
 boundary. Its function, ports and registers are specified in Ports and
 Registers, and its structure in the block specification.
 
-The figures below were measured on the routed database of run l1 (commit
-2cb9b20) where a table names l1, and of run f1 (commit 80d5f7d) where it
-names f1. The layout will change in later runs, and each table that holds
+The figures below were measured on the routed database of run l4 (flow of
+commit bdc3d13, without post-route repair) where a table names l4, and of
+run f1 (commit 80d5f7d) where it names f1. The layout will change in later runs, and each table that holds
 measured figures names its run, so that it can be replaced as a whole.
 Figures on SRAM paths rest on the kit's typical-only SRAM views and are
 estimates.
@@ -114,27 +114,26 @@ clock                   period (ns)  source                       uncertainty (n
 
 The insertion delay below is the latest arrival at a register clock pin, and
 the skew the spread of those arrivals, with the SDC's 5% derate and the
-hand-off parasitics of run l1. SRAM clock pins are not counted. The figures
+hand-off parasitics of run l4. SRAM clock pins are not counted. The figures
 come from ``scripts/boundary_timing.tcl`` run at one corner a session, and
 at ss they equal the project's clock report. The specification's targets are 3.0 ns and 0.5 ns on the lane
 clocks and 3.5 ns and 0.8 ns on the others, measured at ss.
 
 ==========  ===================  ===================  ===================
-run l1      ss insertion, skew   tt insertion, skew   ff insertion, skew
+run l4      ss insertion, skew   tt insertion, skew   ff insertion, skew
 ==========  ===================  ===================  ===================
-``rclk0``   2.668, 0.215         1.438, 0.122         0.924, 0.076
-``rclk1``   2.741, 0.308         1.477, 0.181         0.945, 0.108
-``rclk2``   2.876, 0.232         1.545, 0.137         0.984, 0.085
-``rclk3``   2.939, 0.310         1.563, 0.190         0.995, 0.122
-``lclk``    3.924, 1.428         2.157, 0.791         1.367, 0.471
-``aclk``    4.420, 0.812         2.469, 0.509         1.554, 0.304
-``pclk``    3.314, 0.437         1.819, 0.264         1.165, 0.157
+``rclk0``   2.651, 0.333         1.431, 0.198         0.922, 0.126
+``rclk1``   2.733, 0.264         1.476, 0.154         0.945, 0.089
+``rclk2``   2.868, 0.210         1.538, 0.122         0.985, 0.077
+``rclk3``   2.941, 0.371         1.559, 0.207         0.992, 0.133
+``lclk``    3.955, 1.082         2.173, 0.611         1.386, 0.369
+``aclk``    3.494, 0.361         1.910, 0.204         1.214, 0.133
+``pclk``    3.559, 0.441         1.949, 0.271         1.244, 0.152
 ==========  ===================  ===================  ===================
 
-In run l1 the trees of ``lclk`` and ``aclk`` miss their targets at ss,
-because global routing did not route their nets as clock nets on met3 and
-met4. The lane trees and ``pclk`` meet theirs. These figures will change
-when the trees are routed again.
+In run l4 the ``lclk`` tree misses its targets at ss (3.955 ns and 1.082
+ns of skew) and ``pclk`` its insertion target by 0.059 ns. The ``aclk``
+tree, now local to the register block, and the lane trees meet theirs.
 
 Port timing
 -----------
@@ -148,44 +147,47 @@ output drives 30 fF.
 The slack is the worst over the interface's ports with the budget as input
 or output delay. Setup is the worst case at ss and hold at ff, from
 ``scripts/boundary_timing.tcl`` on the database and hand-off parasitics of
-run l1. Reset ports are bounded to 10 ns and carry no hold check.
+run l4. Reset ports are bounded to 10 ns and carry no hold check.
 
 ======================  ============  ==========================  ===================  ===================
-run l1                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
+run l4                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
 ======================  ============  ==========================  ===================  ===================
-lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.146               +0.674
-lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.196               +0.645
-lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.320               +0.596
-lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.416               +0.636
-APB inputs              ``aclk``      input 0 min, 9.0 max        +0.273               +0.268
-APB outputs             ``aclk``      output 0 min, 9.0 max       +7.657               +0.536
-pixel output            ``pclk``      output 0 min, 5.9 max       +5.213               +0.290
-``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +1.244               +0.836
-resets                  own clock     10 ns to every domain       +3.259
+lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.151               +0.708
+lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.323               +0.642
+lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.452               +0.582
+lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.325               +0.667
+APB inputs              ``aclk``      input 0 min, 9.0 max        +0.458               +0.279
+APB outputs             ``aclk``      output 0 min, 9.0 max       +6.494               +0.507
+pixel output            ``pclk``      output 0 min, 5.9 max       +4.680               +0.348
+``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +0.218               +0.860
+resets                  own clock     10 ns to every domain       +4.776
 ======================  ============  ==========================  ===================  ===================
 
-Every interface meets its budget in run l1. The APB inputs, which missed
-by 1.497 ns at ss in run f1, have 0.273 ns to spare on the path from
-``apb_paddr`` through the read decode to the ``apb_prdata`` register. Hold
-at ss is positive on every interface, at least +0.284 ns (lane 2).
+Every interface meets its budget in run l4 by this script's measure, the
+APB inputs with 0.458 ns and the ``pll_*`` outputs with 0.218 ns to spare
+at ss. Sign-off's own port check finds ``pll_freq[6]`` 0.124 ns short at
+ss on the same layout, and the difference between the two measures has not
+been traced. Run l4's
+final database has no post-route repair, so these figures are not those
+of a finished block.
 
 Mean clock arrival
 ~~~~~~~~~~~~~~~~~~
 
 The budgets above count from these arrivals, which the chip must add to its
 own clock latency when it times the paths to and from the block. They are
-the mean arrivals at the registers in run l1, from the same script.
+the mean arrivals at the registers in run l4, from the same script.
 
 ==========  ==========  ==========  ==========
-run l1      ss (ns)     tt (ns)     ff (ns)
+run l4      ss (ns)     tt (ns)     ff (ns)
 ==========  ==========  ==========  ==========
-``rclk0``   2.549       1.370       0.883
-``rclk1``   2.608       1.398       0.895
-``rclk2``   2.753       1.474       0.942
-``rclk3``   2.819       1.492       0.952
-``lclk``    3.419       1.868       1.195
-``aclk``    3.976       2.170       1.376
-``pclk``    3.172       1.728       1.113
+``rclk0``   2.477       1.326       0.856
+``rclk1``   2.625       1.414       0.905
+``rclk2``   2.772       1.484       0.948
+``rclk3``   2.758       1.461       0.931
+``lclk``    3.560       1.938       1.240
+``aclk``    3.293       1.800       1.144
+``pclk``    3.306       1.802       1.158
 ==========  ==========  ==========  ==========
 
 Resets

@@ -395,6 +395,43 @@ extracted parasitics, on three threads: the router left no marker and 14
 antenna nets, and the antenna round inserted 50 diodes and ended with 6
 markers and 1 antenna net, against 10 and 12 in l1's own round.
 
+Run l4
+------
+
+Run l4 is ``make signoff`` from an empty build folder in a clean checkout
+of commit 10b371a, which adds to l2's flow the lanes' ``aclk`` registers in
+the register block, the ECO's antenna round and the repair stage's late
+diodes. Its stages up to global routing repeat trial ae1 exactly: placement
+1,184 s on twelve threads (40,867 placed cells, 46% of the core, worst
+setup at ss -0.329 ns on ``lclk`` before the tree), scan 190 s (chains of
+1,259 to 1,262 flops, six lockup latches, ends 538 to 927 um from their
+pins), the tree 351 s and global routing 420 s without overflow on
+4,635,392 um with 6,586 diodes.
+
+Detailed routing took 8,151 s, against 73 minutes in l1. Its twelve passes
+ended with 112 nets over the antenna ratio, and the antenna round in the
+same session left 123 markers and 4 antenna nets. After eight passes of
+that round, 181 of 276 markers lay between x 3,700 and 3,900 um and y 300
+and 500 um, the band west of the register block where the link status
+handshake and the counters meet the read multiplexer of ``u_regs``. Cells
+fill 43% of that area at placement, so the wires, not the cells, crowd it.
+
+The repair stage's round then rerouted the 520 nets at those markers, and
+the first pass began at 38,657 markers and the second at 17,726, without
+early diodes. The stage was stopped, and the rounds are now off by default
+(commit bdc3d13). The ECO's ``func`` round added or resized 373 cells and
+rerouted 608 nets, and its passes went from 40,031 to 19,109 and 17,767
+markers, where l1's began at 6,541 and eco1's at 6,472. It was stopped as
+not converging. In l1's repair round, whose passes stalled the same way,
+ten nets of 28 to 104 pins, driven by placement buffers and one
+``load_slew`` buf_16, carried about 1,000 markers each, so a few rerouted
+nets that cannot find room again in a crowded band account for most of
+them. Which nets carry l4's markers was not read.
+
+The final database of l4 is therefore its detailed route without the ECO's
+repair (``ECO_REPAIR=0``), so that sign-off reads the routed trees,
+timing, power and the rest of that layout.
+
 What failed or did not run
 --------------------------
 
