@@ -432,6 +432,54 @@ The final database of l4 is therefore its detailed route without the ECO's
 repair (``ECO_REPAIR=0``), so that sign-off reads the routed trees,
 timing, power and the rest of that layout.
 
+Sign-off of run l4
+------------------
+
+The sign-off run read l4's final database in both modes at every corner.
+Crossings pass with the lanes' ``aclk`` registers moved, and so do the
+power grid, IR drop and the checks that passed in l1. The misses follow
+from the stopped ECO and from the crowded band:
+
+- Setup at ss -0.851 ns on 22 endpoints in the tracker
+  (``u_tracker.fraction[0]`` to ``fraction[11]``) and -0.124 ns at the
+  output ``pll_freq[6]``; hold at tt -0.092 ns and at ff -0.081 ns on up
+  to 14 endpoints (``u_parser.px_data[63]`` to the scan input of
+  ``u_packets.s2_word[105]``), in both modes. In l1, whose ECO ran, setup
+  was +0.031 ns and func hold positive at every corner.
+- Slew over on 1,564 pins at ss, worst the ``test_mode`` net at the clock
+  mux ``u_clocks.u_mux_rclk0`` (7.552 ns against 1.5), and capacitance
+  over on 235 pins, worst 435 fF against 198.7, all of which the ECO's
+  repair_design would have buffered.
+- 4 antenna nets, ratios 423 to 595 against 400.
+- Routing: 43 met1 and 1 met2 spacing markers, 28 met1 and 1 met2 shorts
+  and 12 net shorts, most of them near (3,770, 420) um and some near
+  (2,740, 550) um; LVS finds 9 shorts at the same places.
+- Clock-pin slew at tt of 196.1 ps on 36 of 10,089 pins (249.0 on 87 in
+  l1), worst ``u_packets.memory_data_q[7]_reg/CLK``.
+
+The own clock report on the extracted final database:
+
+=======  ===================  ===================  ===================
+clock    l1 insertion, skew   l4 insertion, skew   l4 on estimate
+=======  ===================  ===================  ===================
+lclk     3.924, 1.428         3.955, 1.082         3.293, 0.412
+pclk     3.314, 0.437         3.559, 0.441         3.140, 0.298
+aclk     4.420, 0.812         3.494, 0.361         2.841, 0.197
+lanes    2.668 - 2.939        2.651 - 2.941        2.574 - 2.668
+=======  ===================  ===================  ===================
+
+The ``aclk`` tree now meets its limits, and the ``test_clk`` spread in
+shift is 0.355 ns against 0.4 (0.684 in l1). Extraction still adds 0.42
+to 0.66 ns to every planted tree over its estimate, with the clock nets
+on met3 and met4, so the clock wire model that the tree stage uses is
+too kind to those trees. ``lclk`` and ``pclk`` miss 3.5 ns by 0.455 and
+0.059 ns. The scan shift simulation, the reset simulation, the Gray bus
+report and the hand-off LEF, netlist and SDC checks pass. The Liberty
+check fails on the same six ``test_so`` arcs in shift at ss as in l1, now
+by up to 15.0 ps against 10.
+
+SIGNOFF_VERDICT_BLOCK
+
 What failed or did not run
 --------------------------
 

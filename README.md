@@ -12,19 +12,19 @@ tracker steers the video PLL. The controller reaches the registers over APB.
 
 ![Placed floorplan](doc/images/floorplan.png)
 
-The timing-driven placement of run l1 (commit 2cb9b20), drawn by
+The timing-driven placement of run l4 (flow of commit bdc3d13), drawn by
 `scripts/floorplan_picture.tcl` in the place stage: the six line-buffer
 SRAMs in a row, the packet SRAM at the east end, the four lanes along the
-south edge above their pins, in lane order, and the densest logic in the
-east of the middle band.
+south edge above their pins, in lane order, and the register block with
+the lanes' `aclk` registers west of the packet SRAM.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of run l1 (commit 2cb9b20), drawn from its GDS by
+The routed layout of run l4, drawn from its GDS by
 `scripts/layout_picture.py` (`make layout-picture`): met1 to met4 signal
-wiring with the met4 and met5 power straps. Worst paths per clock, mode
-and corner and the global-route summary of that run are in
-`doc/reports/worst_paths.txt`.
+wiring with the met4 and met5 power straps. This layout has no post-route
+repair (see Status). Worst paths per clock, mode and corner and the
+global-route summary of that run are in `doc/reports/worst_paths.txt`.
 
 ## Status
 
@@ -35,65 +35,63 @@ changed only for a listed reason, each a row of the design review
 an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
-sections. The netlist has 37,770 cells after scan replacement (run l1,
-commit 2cb9b20) against
-36,354 at freeze, and the floorplan keeps the frozen outline, a die of
-4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x 1,156.00 um.
+sections. The netlist has 37,770 cells after scan replacement (runs l1 and
+l4) against 36,354 at freeze, and the floorplan keeps the frozen outline,
+a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
+1,156.00 um.
 
-The design is **not signed off**. Run l1 is `make signoff` from an empty
-build folder in a clean checkout of commit 2cb9b20, the first layout of
-the present RTL, and its sign-off run in both modes at every corner ends
-SIGNOFF FAIL (18 checks passed; grid, routing, IR drop, LVS,
-`constrained` and `exceptions` failed, the last two only on their stale
-pending rows; antenna, DRC, slack, clocks and electrical open) and
-recorded `runs/signoff.csv` (`runs/closure.rst`, section Run l1).
-Every check that it left open or failed now stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**, and no release has been made. The latest
+full run is l4: `make signoff` from an empty build folder in a clean
+checkout of commit 10b371a, whose flow holds the lanes' `aclk` registers
+in the register block. During the run the repair stage's reroute round
+and then the ECO's `func` round were stopped, each after its first passes
+had grown from 123 routing markers to about 40,000 and stalled near
+18,000. The repair round is now off by default (commit bdc3d13), and the
+final database of l4 is its detailed route without the ECO's repair
+(`ECO_REPAIR=0`). Its sign-off run in both modes at every corner is
+SIGNOFF_VERDICT (`runs/closure.rst`, section Run l4). Every check that it
+left open or failed stands in `signoff/pending` with its figure and cause.
 
-- Closed in l1: setup and hold in `func` at every corner (from -2.625 ns
-  of setup in run f1), port skew, `constrained` and `exceptions` (scan
-  outputs timed in `func`), crossings, equivalence, placement, power,
-  parasitics, corners, structure, RTL and gate-level simulation, bench,
-  coverage and mutants, and in the own checks the Gray bus report and
-  the reset simulation.
-- Open in l1, each with a cause found and a flow change committed after
-  the run, none yet through a full run:
-  - hold in `shift` at tt, -0.011 ns on one endpoint (`test_si[6]`),
-    for which the ECO now has a second round in `shift`;
-  - 422 slew misses at ss, nearly all the SRAM write masks, which one
-    shared tie cell drove over the die; each tie load now gets its own;
-  - clock-pin slew at tt (249 ps against 150 on 87 pins), lclk and aclk
-    insertion (3.924 and 4.420 ns against 3.5) and their skew (1.428 and
-    0.812 ns against 0.8), because global routing read no SDC, found no
-    clock nets and routed them on every layer; it now reads the SDC, and
-    1,847 clock nets keep to met3 and met4;
-  - grid, LVS, the scan shift simulation and the LEF check, all from two
-    probe cells that the ECO's repair took as long-wire repeaters; they
-    are now kept out and swapped if repair still takes them;
-  - 10 routing markers after the ECO round, which the shift round's
-    reroute of l1's final database took to 0, and 12 antenna nets;
-  - 8 DRC markers, seven at the ECO round's routing markers and one npc.2
-    where a decap abuts an and2_0, which synthesis and repair now leave
-    out;
-  - no IR drop figure, because the grid is not in one piece at the probe
-    cell.
+- Closed in l4: port skew, `constrained` and `exceptions`, crossings,
+  equivalence, the power grid, power, parasitics, corners, structure,
+  RTL and gate-level simulation, bench and coverage; in the own checks the
+  lane trees, the `aclk` tree (3.494 ns, skew 0.361 ns, from 4.420 and
+  0.812 in l1), `pclk` skew, the `test_clk` spread in shift (0.355 ns),
+  the Gray bus report, the scan shift simulation and the reset
+  simulation.
+- Open in l4 because the ECO's repair did not run (in l1 it met setup and
+  `func` hold at every corner): setup at ss -0.851 ns in the tracker,
+  hold at tt and ff down to -0.092 ns on scan inputs of the packet store,
+  1,564 slew and 235 capacitance misses at ss, and 4 antenna nets (ratio
+  up to 595 against 400).
+- Open in l4 from the routing: 123 routing markers after detailed
+  routing, most of them in the band west of the register block, where the
+  link status handshake and the counters meet the register block's read
+  multiplexer; sign-off finds 73 rule markers and 12 net shorts, and LVS 9
+  shorts, all at those markers. Rerouting nets in that band makes the
+  router stall, so the fix must come from the placement (room for the wires
+  at the register block's west edge) before the ECO can run.
+- Open in l4 on the clock trees: `lclk` insertion 3.955 ns with 1.082 ns
+  of skew and `pclk` insertion 3.559 ns, against 3.5 and 0.8, and a
+  clock-pin slew at tt of 196.1 ps on 36 of 10,089 pins against 150.
+  Extraction adds 0.42 to 0.66 ns to the tree's estimates, so the tree
+  builder's clock wire model is optimistic.
 
-Run l2 (commit 32fad4a) took the flow with these changes from an empty
-build folder to global routing: no and2_0, 82 tie cells, 1,869 clock nets
-on met3 and met4 and no overflow. On estimated wires its `aclk` tree
-reaches 3.659 ns at ss, over the 3.5 ns limit before routing, and `lclk`
-3.389 ns (`runs/closure.rst`, section Run l2). Its detailed routing has
-not run.
+The attempts so far on each open class, with their best figures, are
+listed in `runs/closure.rst`:
 
-The repair stage's reroute on a routed database does not converge: after
-a stop on a pin without an access point (DRT-1231) the second attempt
-began at 45,135 markers and ended at 18,540, so the stage now stops when
-a round is not better and keeps the best database, which in l1 was the
-detailed route itself.
+| open item | best figure, run | attempts | limiting cause |
+|---|---|---|---|
+| setup and hold | met in func, l1; shift hold -0.011 ns, l1 | ECO with setup and hold repair (l1), ECO shift round (on l1's final database), ECO in l4 (stopped) | the ECO's reroute in l4's crowded band |
+| routing, DRC, LVS | 10 markers, 8 DRC markers, l1 | repair rounds (f1, l1), convergence rule (l1), late diodes (rp1), ECO antenna round (eco1) | nets rerouted in a crowded band find no room |
+| antennas | 4 nets, l4 | route-stage round (l1, l4), ECO round (eco1: 14 to 1) | the ECO did not run in l4 |
+| `lclk` insertion and skew | 3.924 ns, l1; skew 1.082 ns, l4 | taps on the spine (x2), repeater spacing (x3, x4, ts1500, ts2000), clock nets on met3 and met4 (l4) | extraction adds 0.66 ns to the estimate |
+| `pclk` insertion | 3.314 ns, l1 | channel driver (x2), repeater spacing (ts2000) | the same estimate gap |
+| clock-pin slew at tt | 196.1 ps, l4 | clock nets on met3 and met4 (l4) | not traced |
 
-Continuous integration passes (run c11, commit 65ab5b5, in a clean clone
-with an empty home). It took 1,764 s at low priority beside the placement
-of run l2, over the 20 minutes aimed at; the sign-off checks beside the
+Continuous integration passes (run c12, commit 10b371a, in a clean clone
+with an empty home). It took 1,891 s at low priority beside the placement
+of run l4, over the 20 minutes aimed at; the sign-off checks beside the
 flow set that time.
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
