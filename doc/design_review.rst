@@ -9,8 +9,8 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows L1 to L9 are faults of the layout and the flow that runs f1
-and l1 and the trials between them showed. Every fix of a function fault is part of the block
+in them. Rows L1 to L12 are faults of the layout and the flow that runs f1
+l1 and l4 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -186,14 +186,29 @@ specification and of Ports and Registers.
      - The ECO round's repair_design took a probec_p_8 and a probe_p_8 as long-wire repeaters in run l1. Their met3 to met5 shapes were cut off from the supply grid and shorted to it, the scan walk stopped at one of them, and the abstract did not cover their met5. The dont_use pattern ``probe_*`` missed probec_p_8, and probe_p_8 was taken although it matched.
      - high
      - The pattern is ``probe*``, and the ECO swaps any probe cell that repair still takes for a buf_8 before legalization.
-     - Both probe cells of l1's final database swapped by the same procedure; the next full run
+     - Both probe cells of l1's final database swapped by the same procedure; no full run yet, since l4's ECO repair did not run
    * - L8
      - Synthesis maps each constant to one shared conb_1, and in run l1 one cell drove the write masks of all seven SRAMs and 63 other loads over the die, at 7.978 ns of slew at ss against 0.1 ns at the SRAM pins.
      - high
      - Placement gives each tie load its own conb_1 after global placement.
-     - 82 ties legalized on l1's placed database; the next full run
+     - 82 ties legalized on l1's placed database; run l4, whose worst slew at ss is no longer at an SRAM pin
    * - L9
      - Global routing read no SDC, so the router found no clock net and the rule that keeps clock nets on met3 and met4 did nothing. In run l1, ``lclk`` skew grew from 0.661 ns on estimated wires to 1.428 ns extracted, and 87 clock pins missed the 150 ps slew at tt.
      - high
      - Global routing reads the libraries and the SDC, and finds 1,847 clock nets on l1's tree.
-     - Trial grt_clk (no overflow in 3 minutes); the next full run
+     - Trial grt_clk (no overflow in 3 minutes); run l4 (1,832 clock nets, 36 clock pins over 150 ps at tt, worst 196.1 ps)
+   * - L10
+     - Each lane's ``aclk`` registers (its settings, status and reset synchronizer) sat in its lane region, so the ``aclk`` spine crossed the die to lane 0 and the latest register came 3.659 ns after the port at ss on estimated wires (run l2).
+     - high
+     - The 188 lane ``aclk`` registers are held in the register block, and the crossing data carries the distance under its 10 ns bound.
+     - Trial ae1 (2.841 ns on estimate, no overflow); run l4 (3.494 ns extracted, crossings pass)
+   * - L11
+     - A reroute on a routed database stalls when its nets pass the crowded band west of the register block: the repair round and the ECO round of run l4 began at 38,657 and 40,031 markers and stalled near 18,000, as the repair round of l1 did. A few rerouted nets of 28 to 104 pins carried most markers in l1.
+     - high
+     - Repair rounds off by default and diodes only after the router in a session. Room for the wires at the register block's west edge is still to be made in the placement.
+     - Trials rp1 and eco1 on l1's layout; run l4 (stopped ECO)
+   * - L12
+     - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns.
+     - medium
+     - Open. The clock wire model is to be fitted again from l4's extracted clock nets.
+     - Run l4, own clock report

@@ -84,10 +84,10 @@ listed in `runs/closure.rst`:
 |---|---|---|---|
 | setup and hold | met in func, l1; shift hold -0.011 ns, l1 | ECO with setup and hold repair (l1), ECO shift round (on l1's final database), ECO in l4 (stopped) | the ECO's reroute in l4's crowded band |
 | routing, DRC, LVS | 10 markers, 8 DRC markers, l1 | repair rounds (f1, l1), convergence rule (l1), late diodes (rp1), ECO antenna round (eco1) | nets rerouted in a crowded band find no room |
-| antennas | 4 nets, l4 | route-stage round (l1, l4), ECO round (eco1: 14 to 1) | the ECO did not run in l4 |
+| antennas | clean | 4 nets, worst ratio 594.9 against 400 | l4, 10b371a (flow bdc3d13) | open |
 | `lclk` insertion and skew | 3.924 ns, l1; skew 1.082 ns, l4 | taps on the spine (x2), repeater spacing (x3, x4, ts1500, ts2000), clock nets on met3 and met4 (l4) | extraction adds 0.66 ns to the estimate |
 | `pclk` insertion | 3.314 ns, l1 | channel driver (x2), repeater spacing (ts2000) | the same estimate gap |
-| clock-pin slew at tt | 196.1 ps, l4 | clock nets on met3 and met4 (l4) | not traced |
+| clock-pin slew at tt | 150 ps | 196.1 ps, 36 of 10,089 pins over | l4, 10b371a (flow bdc3d13) | open |
 
 Continuous integration passes (run c12, commit 10b371a, in a clean clone
 with an empty home). It took 1,891 s at low priority beside the placement
@@ -104,25 +104,25 @@ and are estimates.
 | pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59 | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24; 10.38 derived | own test R1, 7e1dc59 | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, 7e1dc59 | met |
-| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l1, 2cb9b20 | met |
-| placed cells | about 36,000 | 40,844 placed, taps aside (synthesis 37,777) | l1, 2cb9b20 | 13% over, see `runs/size.rst` |
-| setup at ss, routed, extracted | slack >= 0 | +0.031 ns (lclk, `u_tracker.divisor[0]` to `ratio_gap[22]`); aclk +0.432, pclk +1.790, rclk +3.291 | l1, 2cb9b20 | met |
-| hold at every corner, both modes | slack >= 0 | func at least +0.033 ns (lclk at ff); shift -0.011 ns at tt on one endpoint (`test_si[6]`) | l1, 2cb9b20 | open |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.215 to 0.310 lanes, 0.437 pclk, 1.428 lclk, 0.812 aclk (own clock report, extracted at max) | l1, 2cb9b20 | open |
-| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.668 to 2.939 lanes, 3.314 pclk, 3.924 lclk, 4.420 aclk, derated (own clock report, extracted) | l1, 2cb9b20 | open |
-| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l1, 2cb9b20 | met |
-| clock-pin slew at tt | 150 ps | 249.0 ps, 87 of 10,089 pins over | l1, 2cb9b20 | open |
-| slew and capacitance | Liberty and SDC limits | 422 slew and 29 capacitance misses at ss, worst 7.978 ns (SRAM write masks) and 191.5 fF | l1, 2cb9b20 | open |
-| test_clk spread of domain means in shift | reported, no limit | 0.684 ns at ss on the final database (the own report holds it to 0.4 ns) | l1, 2cb9b20 | reported |
-| Gray bus delay and spread | 10 ns, 1.5 ns | 0.974 ns worst delay (line_write, ss), 0.274 ns worst spread (line_write, ss), no hold cells, both corners | l1, 2cb9b20 | met |
-| static IR drop | 3% per rail | not computed, the grid is not in one piece at a probe cell of the ECO round (1.71% and 1.41% in run f1) | l1, 2cb9b20 | open |
-| global route overflow | none | 0, 4,623,793 um of wire | l1, 2cb9b20 | met |
-| detailed routing | clean | 10 markers and 12 antenna nets after the ECO round (3 and 4 before it) | l1, 2cb9b20 | open |
+| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l4, 10b371a (flow bdc3d13) | met |
+| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,777) | l4, 10b371a (flow bdc3d13) | 14% over, see `runs/size.rst` |
+| setup at ss, routed, extracted | slack >= 0 | -0.851 ns without post-route repair (lclk, `u_tracker.fraction[0]` to `fraction[11]`, 22 endpoints); +0.031 ns in l1 after its ECO | l4, 10b371a (flow bdc3d13); l1, 2cb9b20 | open |
+| hold at every corner, both modes | slack >= 0 | -0.092 ns at tt and -0.081 ns at ff without post-route repair (`u_parser.px_data[63]` to a scan input of `u_packets.s2_word[105]`); in l1 func at least +0.033 ns and shift -0.011 ns at tt | l4, 10b371a (flow bdc3d13); l1, 2cb9b20 | open |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.210 to 0.371 lanes, 0.441 pclk, 0.361 aclk, 1.082 lclk (own clock report, extracted at max) | l4, 10b371a (flow bdc3d13) | open (lclk) |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.651 to 2.941 lanes, 3.494 aclk, 3.559 pclk, 3.955 lclk, derated (own clock report, extracted) | l4, 10b371a (flow bdc3d13) | open (lclk, pclk) |
+| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l4, 10b371a (flow bdc3d13) | met |
+| clock-pin slew at tt | 150 ps | 196.1 ps, 36 of 10,089 pins over | l4, 10b371a (flow bdc3d13) | open |
+| slew and capacitance | Liberty and SDC limits | 1,564 slew and 235 capacitance misses at ss without post-route repair, worst 7.552 ns (`test_mode` at a clock mux) and 435 fF; 422 and 29 in l1 after its ECO | l4, 10b371a (flow bdc3d13); l1, 2cb9b20 | open |
+| test_clk spread of domain means in shift | reported, no limit | 0.355 ns at ss on the final database (the own report holds it to 0.4 ns) | l4, 10b371a (flow bdc3d13) | met |
+| Gray bus delay and spread | 10 ns, 1.5 ns | 1.840 ns worst delay (line_write, ss), 0.980 ns worst spread (line_read, ss), no hold cells, both corners | l4, 10b371a (flow bdc3d13) | met |
+| static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l4, 10b371a (flow bdc3d13) | met |
+| global route overflow | none | 0, 4,635,392 um of wire | l4, 10b371a (flow bdc3d13) | met |
+| detailed routing | clean | 123 markers and 4 antenna nets after detailed routing; the repair and ECO reroutes were stopped as not converging | l4, 10b371a (flow bdc3d13) | open |
 | DRC | clean | 8 markers of 236 KLayout rules: six m1.2 and one m2.2 at the ECO round's routing markers, one npc.2 (a decap_12 west of an and2_0) | l1, 2cb9b20 | open |
-| LVS | clean | 4 shorts and 1 open, from two probe cells of the ECO round and the routing markers | l1, 2cb9b20 | open |
-| antennas | clean | 12 nets, worst ratio 3,390.5 against 400 | l1, 2cb9b20 | open |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20 | met |
-| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20 | met |
+| LVS | clean | 9 shorts, all at the routing markers | l4, 10b371a (flow bdc3d13) | open |
+| antennas | clean | 4 nets, worst ratio 594.9 against 400 | l4, 10b371a (flow bdc3d13) | open |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20; passes in l4 | met |
+| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20; passes in l4 | met |
 
 The block is flat, so no flat-timing step across levels applies. The SDC
 sets no limit on clock-path slew, so no own clock-slew measurement is made.
