@@ -478,7 +478,19 @@ report and the hand-off LEF, netlist and SDC checks pass. The Liberty
 check fails on the same six ``test_so`` arcs in shift at ss as in l1, now
 by up to 15.0 ps against 10.
 
-SIGNOFF_VERDICT_BLOCK
+DRC finds 40 markers of the KLayout rules (34 m1.2, 4 m1.1, 1 m1.7 and
+1 m2.2), all at the routing markers, and no npc.2 now that and2_0 is kept
+out. IR drop is 1.74% on ``vccd1`` and 1.48% on ``vssd1``, and the power
+at the workload 145.83 mW. The verdict::
+
+    SIGNOFF FAIL edp_rx (not signed off): 20 passed; failed: grid, ir; open:
+    routing, antenna, drc, lvs, slack, clocks, electrical
+
+Grid and IR drop failed only because their pending rows from l1 found
+nothing to hold; the rows are removed. The run recorded
+``runs/signoff.csv``: setup slack -0.851 ns, hold slack -0.092 ns, cell
+area 553,590 um2, wire 3,671,600 um and 145.83 mW. The sign-off run took
+57 minutes on ten jobs, most of it in KLayout DRC.
 
 What failed or did not run
 --------------------------

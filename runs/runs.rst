@@ -64,6 +64,7 @@ ae1     a7845c7   global route    +0.035    0.00     0.101  0         n/a    n/r
 rp1     8dfd4a8   repair round    n/a       n/a      n/a    n/a       0      n/a         n/a     ~25 min The repair stage's reroute (trial rp1)
 eco1    ce80689   ECO round       -0.002    -0.002   0.033  n/a       6      n/a         n/a     ~90 min The repair stage's reroute (trial rp1)
 c12     10b371a   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,891 s (continuous integration)
+l4      10b371a   sign-off (GDS)  -0.851    -9.443   -0.09  0         40     553,590     40,867  ~5.7 h  Run l4
 ======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:

@@ -49,7 +49,7 @@ had grown from 123 routing markers to about 40,000 and stalled near
 18,000. The repair round is now off by default (commit bdc3d13), and the
 final database of l4 is its detailed route without the ECO's repair
 (`ECO_REPAIR=0`). Its sign-off run in both modes at every corner is
-SIGNOFF_VERDICT (`runs/closure.rst`, section Run l4). Every check that it
+SIGNOFF FAIL (20 checks passed; grid and IR drop failed only on their stale pending rows, which are now removed; routing, antenna, DRC, LVS, slack, clocks and electrical open) and recorded `runs/signoff.csv` (`runs/closure.rst`, section Sign-off of run l4). Every check that it
 left open or failed stands in `signoff/pending` with its figure and cause.
 
 - Closed in l4: port skew, `constrained` and `exceptions`, crossings,
@@ -67,8 +67,8 @@ left open or failed stands in `signoff/pending` with its figure and cause.
 - Open in l4 from the routing: 123 routing markers after detailed
   routing, most of them in the band west of the register block, where the
   link status handshake and the counters meet the register block's read
-  multiplexer; sign-off finds 73 rule markers and 12 net shorts, and LVS 9
-  shorts, all at those markers. Rerouting nets in that band makes the
+  multiplexer; sign-off finds 73 rule markers and 12 net shorts, LVS 9
+  shorts and the KLayout rules 40 markers, all at those markers. Rerouting nets in that band makes the
   router stall, so the fix must come from the placement (room for the wires
   at the register block's west edge) before the ECO can run.
 - Open in l4 on the clock trees: `lclk` insertion 3.955 ns with 1.082 ns
@@ -118,7 +118,7 @@ and are estimates.
 | static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l4, 10b371a (flow bdc3d13) | met |
 | global route overflow | none | 0, 4,635,392 um of wire | l4, 10b371a (flow bdc3d13) | met |
 | detailed routing | clean | 123 markers and 4 antenna nets after detailed routing; the repair and ECO reroutes were stopped as not converging | l4, 10b371a (flow bdc3d13) | open |
-| DRC | clean | 8 markers of 236 KLayout rules: six m1.2 and one m2.2 at the ECO round's routing markers, one npc.2 (a decap_12 west of an and2_0) | l1, 2cb9b20 | open |
+| DRC | clean | 40 markers of the KLayout rules (34 m1.2, 4 m1.1, 1 m1.7, 1 m2.2), all at the routing markers; no npc.2 | l4, 10b371a (flow bdc3d13) | open |
 | LVS | clean | 9 shorts, all at the routing markers | l4, 10b371a (flow bdc3d13) | open |
 | antennas | clean | 4 nets, worst ratio 594.9 against 400 | l4, 10b371a (flow bdc3d13) | open |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20; passes in l4 | met |
