@@ -495,6 +495,23 @@ area 553,590 um2, wire 3,671,600 um and 145.83 mW. The sign-off run took
 What failed or did not run
 --------------------------
 
+- Run l3 (commit d09469b, the flow of l2) was stopped in detailed routing
+  once trial ae1 had shown the ``aclk`` tree under its limit, and run l4
+  took its place from an empty build folder.
+- Run l4's repair stage and its ECO ``func`` round were stopped as not
+  converging. The make of l4 then ran again with the repair rounds off
+  (commit bdc3d13, pulled into the run's checkout) and with
+  ``ECO_REPAIR=0``, so its final database has no post-route repair and its
+  ECO rounds did not run. Commits after 10b371a that l4 took in changed
+  only the repair stage and the records.
+- Run l4's make was stopped after the GDS, and the recording sign-off run,
+  the hand-off (``HANDOFF_FROM=``, from the final database as it stood)
+  and the own checks ran side by side by hand. A first ``make handoff``
+  without ``ROUTE_THREADS=12`` began to route again, because the thread
+  count is part of the route stage's inputs, and was stopped before it
+  wrote anything.
+- Which nets carry l4's routing markers, and why the planted trees come
+  out 0.42 to 0.66 ns later extracted than estimated, were not traced.
 - Run l1's first ``make signoff`` stopped, as it should, at the global
   route's overflow of 366. The run went on from its tree once the layer
   adjustments had changed (commit 2cb9b20); synthesis ran again because its

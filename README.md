@@ -145,11 +145,13 @@ project's own tests (`make test`).
 The layout stages, one script each under `flow/`, are `make synth`,
 `make floorplan`, `make pdn`, `make place` (timing-driven by default),
 `make scan`, `make cts`, `make route-global`, `make route`,
-`make route-repair` (reroutes the nets at the router's last markers),
+`make route-repair` (takes the detailed route as it stands; `REPAIR_ROUNDS=`
+sets rounds that reroute the nets at the router's last markers),
 `make finish`, `make extract` (parasitics for the ECO round),
 `make eco` (the last repair on the routed layout, a round in `func` and
-then a round for hold in `shift`, which writes `build/flow/final.odb`;
-`ECO_REPAIR=0` leaves their repair out), `make gds`, `make views-handoff` (timing views,
+then a round for hold in `shift`, each with an antenna round after its
+router, which writes `build/flow/final.odb`; `ECO_REPAIR=0` leaves their
+repair out), `make gds`, `make views-handoff` (timing views,
 abstract, netlists and SDC under `build/handoff/`) and `make layout-picture`. Each saves its database
 under `build/flow/` and is redone when the content of its inputs changes.
 `build/` may be a link to a cache folder.
