@@ -509,7 +509,7 @@ What failed or did not run
   and the own checks ran side by side by hand. A first ``make handoff``
   without ``ROUTE_THREADS=12`` began to route again, because the thread
   count is part of the route stage's inputs, and was stopped before it
-  wrote anything.
+  wrote a database.
 - Which nets carry l4's routing markers, and why the planted trees come
   out 0.42 to 0.66 ns later extracted than estimated, were not traced.
 - Run l1's first ``make signoff`` stopped, as it should, at the global

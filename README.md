@@ -48,9 +48,12 @@ and then the ECO's `func` round were stopped, each after its first passes
 had grown from 123 routing markers to about 40,000 and stalled near
 18,000. The repair round is now off by default (commit bdc3d13), and the
 final database of l4 is its detailed route without the ECO's repair
-(`ECO_REPAIR=0`). Its sign-off run in both modes at every corner is
-SIGNOFF FAIL (20 checks passed; grid and IR drop failed only on their stale pending rows, which are now removed; routing, antenna, DRC, LVS, slack, clocks and electrical open) and recorded `runs/signoff.csv` (`runs/closure.rst`, section Sign-off of run l4). Every check that it
-left open or failed stands in `signoff/pending` with its figure and cause.
+(`ECO_REPAIR=0`). Its sign-off run in both modes at every corner ends
+SIGNOFF FAIL (20 checks passed; grid and IR drop failed only on their
+stale pending rows, which are now removed; routing, antenna, DRC, LVS,
+slack, clocks and electrical open) and recorded `runs/signoff.csv`
+(`runs/closure.rst`, section Sign-off of run l4). Every check that it left
+open or failed stands in `signoff/pending` with its figure and cause.
 
 - Closed in l4: port skew, `constrained` and `exceptions`, crossings,
   equivalence, the power grid, power, parasitics, corners, structure,
@@ -68,9 +71,10 @@ left open or failed stands in `signoff/pending` with its figure and cause.
   routing, most of them in the band west of the register block, where the
   link status handshake and the counters meet the register block's read
   multiplexer; sign-off finds 73 rule markers and 12 net shorts, LVS 9
-  shorts and the KLayout rules 40 markers, all at those markers. Rerouting nets in that band makes the
-  router stall, so the fix must come from the placement (room for the wires
-  at the register block's west edge) before the ECO can run.
+  shorts and the KLayout rules 40 markers, all at those markers.
+  Rerouting nets in that band makes the router stall, so the fix must
+  come from the placement (room for the wires at the register block's
+  west edge) before the ECO can run.
 - Open in l4 on the clock trees: `lclk` insertion 3.955 ns with 1.082 ns
   of skew and `pclk` insertion 3.559 ns, against 3.5 and 0.8, and a
   clock-pin slew at tt of 196.1 ps on 36 of 10,089 pins against 150.
@@ -84,10 +88,10 @@ listed in `runs/closure.rst`:
 |---|---|---|---|
 | setup and hold | met in func, l1; shift hold -0.011 ns, l1 | ECO with setup and hold repair (l1), ECO shift round (on l1's final database), ECO in l4 (stopped) | the ECO's reroute in l4's crowded band |
 | routing, DRC, LVS | 10 markers, 8 DRC markers, l1 | repair rounds (f1, l1), convergence rule (l1), late diodes (rp1), ECO antenna round (eco1) | nets rerouted in a crowded band find no room |
-| antennas | clean | 4 nets, worst ratio 594.9 against 400 | l4, 10b371a (flow bdc3d13) | open |
+| antennas | 4 nets, l4 | route-stage round (l1, l4), ECO round (eco1: 14 to 1) | the ECO did not run in l4 |
 | `lclk` insertion and skew | 3.924 ns, l1; skew 1.082 ns, l4 | taps on the spine (x2), repeater spacing (x3, x4, ts1500, ts2000), clock nets on met3 and met4 (l4) | extraction adds 0.66 ns to the estimate |
 | `pclk` insertion | 3.314 ns, l1 | channel driver (x2), repeater spacing (ts2000) | the same estimate gap |
-| clock-pin slew at tt | 150 ps | 196.1 ps, 36 of 10,089 pins over | l4, 10b371a (flow bdc3d13) | open |
+| clock-pin slew at tt | 196.1 ps, l4 | clock nets on met3 and met4 (l4) | not traced |
 
 Continuous integration passes (run c12, commit 10b371a, in a clean clone
 with an empty home). It took 1,891 s at low priority beside the placement
