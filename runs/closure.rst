@@ -195,10 +195,11 @@ trial    met1, met2, met3, met4    overflow    wire (m)     time
 l1       0.70, 0.35, 0.10, 0.10    366         5.16         9 min 47 s
 grt_a    0.70, 0.25, 0.10, 0.05    354         n/r          9 min 4 s
 grt_b    0.60, 0.30, 0.05, 0.05    0           4.62         48 s
-grt_c    as l1, 100 iterations     stopped at iteration 55
+grt_c    as l1, 100 iterations     n/r         n/r          stopped
 =======  ========================  ==========  ===========  ==========
 
-More room on the vertical layers alone (grt_a) did not help, so the
+Trial grt_c was stopped at its 55th iteration. More room on the vertical
+layers alone (grt_a) did not help, so the
 horizontal demand set the overflow. The flow takes the adjustments of
 grt_b (commit 2cb9b20), under which met1 carries 36% of its capacity
 against 41% before, and run l1 went on from its tree with them.

@@ -7,65 +7,65 @@ clock tree, clocks are ideal and hold is not judged. Area is the design
 area that OpenROAD reports, macros included. Cells are placed standard
 cells without taps.
 
-======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
-run     commit    stage reached   WNS (ns)  TNS      hold   overflow  DRC    area (um2)  cells   time    record
-======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
-s1      c466132   synthesis       n/a       n/a      n/a    n/a       n/a    n/a         35,384  49 s    Synthesis run s1
-p1      78cfe38   placement       -1.865    n/r      n/a    n/a       n/a    2,412,005   37,082  n/r     Placement run p1
-p2      97d2668   placement       0.193     0.00     n/a    n/a       n/a    n/r         37,043  262 s   Placement run p1
-p3      cf28d64   placement (TD)  1.093     0.00     n/a    n/a       n/a    2,405,220   35,911  815 s   Placement run p1
-c2      88d6b5d   placement (CI)  -2.497    n/r      n/a    n/a       n/a    2,413,381   37,281  277 s   Placement run p4
-p4      7e1dc59   placement (TD)  0.475     0.00     n/a    n/a       n/a    2,413,169   37,199  1,257 s Placement run p4
-t1      cf28d64   clock tree      0.992     0.00     0.101  n/a       n/a    n/r         n/r     448 s   Clock tree run t1
-r1      cf28d64   detailed route  n/r       n/r      n/r    0         1,719  n/r         n/r     >70 min Routing run r1
-t2      e4287d2   clock tree      0.387     0.00     0.101  n/a       n/a    n/r         n/r     579 s   Clock tree run t1
-c3      5a0ebf3   placement (CI)  0.484     n/r      n/a    n/a       n/a    2,418,921   38,018  464 s   (continuous integration)
-r2      3f78d22   global route    n/r       n/r      n/r    97        n/a    n/r         n/r     755 s   Routing run r1
-c4      c403280   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     422 s   (continuous integration)
-p5      cd4ee76   placement (TD)  0.665     0.00     n/a    n/a       n/a    2,412,877   37,141  1,221 s Routing run r1
-t3      cd4ee76   clock tree      0.422     0.00     0.100  n/a       n/a    n/r         n/r     488 s   Clock tree run t1
-r3      cd4ee76   global route    n/r       n/r      n/r    19        n/a    n/r         n/r     1,598 s Routing run r1
-r4a     fc32442   global route    +1.027    0.00     0.103  0         n/a    2,411,217   37,014  n/r     Routing run r4
-r4b     fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a         n/a     n/r     Routing run r4
-r4c     fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a         n/a     n/r     Routing run r4
-p6      3fa61e8   placement (TD)  1.346     0.00     n/a    n/a       n/a    2,410,305   36,817  1,176 s Routing run r4
-t4      3fa61e8   clock tree      1.253     0.00     0.103  n/a       n/a    n/r         n/r     336 s   Routing run r5
-r5      3fa61e8   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     196 s   Routing run r5
-r6      b0fd9b1   detailed route  n/r       n/r      n/r    0         8      n/r         n/r     >60 min Routing run r6
-r7      2540aec   detailed route  n/r       n/r      n/r    0         44     n/r         n/r     86 min  Routing run r7
-r8      01cb4c8   detailed route  n/r       n/r      n/r    0         39     n/r         n/r     4,601 s Routing run r8
-c5      603bab6   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     966 s   (continuous integration)
-q1      80d5f7d   route repair    n/r       n/r      n/r    0         21     n/r         n/r     97 min  Repair stage on r8
-f1      80d5f7d   sign-off (GDS)  -2.625    -154.1   -0.07  0         1      503,300     38,818  3,967 s Run f1
-f2      4a3c841   sign-off        n/r       n/r      n/r    n/a       n/r    n/r         n/r     stopped Run f1 (crossings)
-f3      78ac2a7   sign-off (GDS)  -2.625    -154.1   -0.07  0         1      503,301     n/r     ~54 min Run f1 (recording)
-w1      9c581e1   placement (TD)  0.647     0.00     n/a    n/a       n/a    2,429,165   38,948  ~25 min Trial w1
-c6      bf87c31   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     860 s   (continuous integration)
-c7      c22e8a9   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,684 s (continuous integration)
-k1      e6e4b8e   scan            n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,318 s Scan run k1
-x1      a134e4c   global route    -1.057    n/r      n/a    5,435     n/a    2,455,292   40,388  1,553 s Trials x1 to x5
-x3      a134e4c   global route    +0.064    n/r      0.100  7,786     n/a    n/r         n/r     633 s   Trials x1 to x5
-a1      d12d012   placement (TD)  -0.516    n/r      n/a    5,602*    n/a    2,465,465   40,923  ~22 min Trials x1 to x5
-b1      d12d012   placement (TD)  -0.203    n/r      n/a    13,722*   n/a    2,475,818   41,578  ~22 min Trials x1 to x5
-p1      c22e8a9   placement (TD)  +0.266    n/r      n/a    2,514*    n/a    2,458,574   40,432  1,247 s Trials x1 to x5
-p3      c22e8a9   placement (TD)  +0.404    n/r      n/a    194*      n/a    2,447,024   39,751  1,054 s Trials x1 to x5
-p3t     c22e8a9   global route    +0.096    0.00     0.107  0         n/a    n/r         n/r     691 s   Trials x1 to x5
-ts1500  cd00e25   clock tree      +0.210    0.00     0.102  n/a       n/a    n/r         n/r     ~8 min  Trunk spacing
-ts2000  cd00e25   clock tree      +0.186    0.00     0.103  n/a       n/a    n/r         n/r     ~8 min  Trunk spacing
-c8      e21e59c   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,977 s (continuous integration)
-grt_b   2cb9b20   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     48 s    Run l1
-l1      2cb9b20   sign-off (GDS)  +0.031    0.00     -0.01  0         8      555,244     40,844  ~5 h    Run l1
-grt_clk f3717ca   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     3 min   Run l1
-c10     2cfb5b8   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,842 s (continuous integration)
-c11     65ab5b5   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,764 s (continuous integration)
-l2      32fad4a   global route    +0.146    n/r      0.102  0         n/a    2,456,938   40,986  2,346 s Run l2
-l3      d09469b   detailed route  n/r       n/r      n/r    0         n/a    n/r         40,986  n/r     (stopped for l4)
-ae1     a7845c7   global route    +0.035    0.00     0.101  0         n/a    n/r         n/r     ~48 min The lanes' aclk registers (trial ae1)
-rp1     8dfd4a8   repair round    n/a       n/a      n/a    n/a       0      n/a         n/a     ~25 min The repair stage's reroute (trial rp1)
-eco1    ce80689   ECO round       -0.002    -0.002   0.033  n/a       6      n/a         n/a     ~90 min The repair stage's reroute (trial rp1)
-c12     10b371a   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,891 s (continuous integration)
-l4      10b371a   sign-off (GDS)  -0.851    -9.443   -0.09  0         40     553,590     40,867  ~5.7 h  Run l4
-======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
+=======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
+run      commit    stage reached   WNS (ns)  TNS      hold   overflow  DRC    area (um2)  cells   time    record
+=======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
+s1       c466132   synthesis       n/a       n/a      n/a    n/a       n/a    n/a         35,384  49 s    Synthesis run s1
+p1       78cfe38   placement       -1.865    n/r      n/a    n/a       n/a    2,412,005   37,082  n/r     Placement run p1
+p2       97d2668   placement       0.193     0.00     n/a    n/a       n/a    n/r         37,043  262 s   Placement run p1
+p3       cf28d64   placement (TD)  1.093     0.00     n/a    n/a       n/a    2,405,220   35,911  815 s   Placement run p1
+c2       88d6b5d   placement (CI)  -2.497    n/r      n/a    n/a       n/a    2,413,381   37,281  277 s   Placement run p4
+p4       7e1dc59   placement (TD)  0.475     0.00     n/a    n/a       n/a    2,413,169   37,199  1,257 s Placement run p4
+t1       cf28d64   clock tree      0.992     0.00     0.101  n/a       n/a    n/r         n/r     448 s   Clock tree run t1
+r1       cf28d64   detailed route  n/r       n/r      n/r    0         1,719  n/r         n/r     >70 min Routing run r1
+t2       e4287d2   clock tree      0.387     0.00     0.101  n/a       n/a    n/r         n/r     579 s   Clock tree run t1
+c3       5a0ebf3   placement (CI)  0.484     n/r      n/a    n/a       n/a    2,418,921   38,018  464 s   (continuous integration)
+r2       3f78d22   global route    n/r       n/r      n/r    97        n/a    n/r         n/r     755 s   Routing run r1
+c4       c403280   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     422 s   (continuous integration)
+p5       cd4ee76   placement (TD)  0.665     0.00     n/a    n/a       n/a    2,412,877   37,141  1,221 s Routing run r1
+t3       cd4ee76   clock tree      0.422     0.00     0.100  n/a       n/a    n/r         n/r     488 s   Clock tree run t1
+r3       cd4ee76   global route    n/r       n/r      n/r    19        n/a    n/r         n/r     1,598 s Routing run r1
+r4a      fc32442   global route    +1.027    0.00     0.103  0         n/a    2,411,217   37,014  n/r     Routing run r4
+r4b      fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a         n/a     n/r     Routing run r4
+r4c      fc32442   placement       failed    n/a      n/a    n/a       n/a    n/a         n/a     n/r     Routing run r4
+p6       3fa61e8   placement (TD)  1.346     0.00     n/a    n/a       n/a    2,410,305   36,817  1,176 s Routing run r4
+t4       3fa61e8   clock tree      1.253     0.00     0.103  n/a       n/a    n/r         n/r     336 s   Routing run r5
+r5       3fa61e8   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     196 s   Routing run r5
+r6       b0fd9b1   detailed route  n/r       n/r      n/r    0         8      n/r         n/r     >60 min Routing run r6
+r7       2540aec   detailed route  n/r       n/r      n/r    0         44     n/r         n/r     86 min  Routing run r7
+r8       01cb4c8   detailed route  n/r       n/r      n/r    0         39     n/r         n/r     4,601 s Routing run r8
+c5       603bab6   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     966 s   (continuous integration)
+q1       80d5f7d   route repair    n/r       n/r      n/r    0         21     n/r         n/r     97 min  Repair stage on r8
+f1       80d5f7d   sign-off (GDS)  -2.625    -154.1   -0.07  0         1      503,300     38,818  3,967 s Run f1
+f2       4a3c841   sign-off        n/r       n/r      n/r    n/a       n/r    n/r         n/r     stopped Run f1 (crossings)
+f3       78ac2a7   sign-off (GDS)  -2.625    -154.1   -0.07  0         1      503,301     n/r     ~54 min Run f1 (recording)
+w1       9c581e1   placement (TD)  0.647     0.00     n/a    n/a       n/a    2,429,165   38,948  ~25 min Trial w1
+c6       bf87c31   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     860 s   (continuous integration)
+c7       c22e8a9   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,684 s (continuous integration)
+k1       e6e4b8e   scan            n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,318 s Scan run k1
+x1       a134e4c   global route    -1.057    n/r      n/a    5,435     n/a    2,455,292   40,388  1,553 s Trials x1 to x5
+x3       a134e4c   global route    +0.064    n/r      0.100  7,786     n/a    n/r         n/r     633 s   Trials x1 to x5
+a1       d12d012   placement (TD)  -0.516    n/r      n/a    5,602*    n/a    2,465,465   40,923  ~22 min Trials x1 to x5
+b1       d12d012   placement (TD)  -0.203    n/r      n/a    13,722*   n/a    2,475,818   41,578  ~22 min Trials x1 to x5
+p1       c22e8a9   placement (TD)  +0.266    n/r      n/a    2,514*    n/a    2,458,574   40,432  1,247 s Trials x1 to x5
+p3       c22e8a9   placement (TD)  +0.404    n/r      n/a    194*      n/a    2,447,024   39,751  1,054 s Trials x1 to x5
+p3t      c22e8a9   global route    +0.096    0.00     0.107  0         n/a    n/r         n/r     691 s   Trials x1 to x5
+ts1500   cd00e25   clock tree      +0.210    0.00     0.102  n/a       n/a    n/r         n/r     ~8 min  Trunk spacing
+ts2000   cd00e25   clock tree      +0.186    0.00     0.103  n/a       n/a    n/r         n/r     ~8 min  Trunk spacing
+c8       e21e59c   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,977 s (continuous integration)
+grt_b    2cb9b20   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     48 s    Run l1
+l1       2cb9b20   sign-off (GDS)  +0.031    0.00     -0.01  0         8      555,244     40,844  ~5 h    Run l1
+grt_clk  f3717ca   global route    n/r       n/r      n/r    0         n/a    n/r         n/r     3 min   Run l1
+c10      2cfb5b8   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,842 s (continuous integration)
+c11      65ab5b5   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,764 s (continuous integration)
+l2       32fad4a   global route    +0.146    n/r      0.102  0         n/a    2,456,938   40,986  2,346 s Run l2
+l3       d09469b   detailed route  n/r       n/r      n/r    0         n/a    n/r         40,986  n/r     (stopped for l4)
+ae1      a7845c7   global route    +0.035    0.00     0.101  0         n/a    n/r         n/r     ~48 min The lanes' aclk registers (trial ae1)
+rp1      8dfd4a8   repair round    n/a       n/a      n/a    n/a       0      n/a         n/a     ~25 min The repair stage's reroute (trial rp1)
+eco1     ce80689   ECO round       -0.002    -0.002   0.033  n/a       6      n/a         n/a     ~90 min The repair stage's reroute (trial rp1)
+c12      10b371a   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,891 s (continuous integration)
+l4       10b371a   sign-off (GDS)  -0.851    -9.443   -0.09  0         40     553,590     40,867  ~5.7 h  Run l4
+=======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:
 timing-driven global placement with repair, the others plain global
