@@ -93,10 +93,10 @@ listed in `runs/closure.rst`:
 | `pclk` insertion | 3.314 ns, l1 | channel driver (x2), repeater spacing (ts2000) | the same estimate gap |
 | clock-pin slew at tt | 196.1 ps, l4 | clock nets on met3 and met4 (l4) | not traced |
 
-Continuous integration passes (run c12, commit 10b371a, in a clean clone
-with an empty home). It took 1,891 s at low priority beside the placement
-of run l4, over the 20 minutes aimed at; the sign-off checks beside the
-flow set that time.
+Continuous integration passes (run c13, commit 4dd7443, in a clean clone
+with an empty home). It took 2,139 s on an otherwise idle machine, over
+the 20 minutes aimed at; the sign-off checks beside the flow set that
+time.
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
