@@ -35,8 +35,8 @@ changed only for a listed reason, each a row of the design review
 an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
-sections. The netlist has 37,770 cells after scan replacement (runs l1 and
-l4) against 36,354 at freeze, and the floorplan keeps the frozen outline,
+sections. The netlist has 37,770 cells after scan replacement (runs l1, commit
+2cb9b20, and l4, commit 10b371a) against 36,354 at freeze, and the floorplan keeps the frozen outline,
 a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 1,156.00 um.
 
@@ -92,6 +92,11 @@ listed in `runs/closure.rst`:
 | `lclk` insertion and skew | 3.924 ns, l1; skew 1.082 ns, l4 | taps on the spine (x2), repeater spacing (x3, x4, ts1500, ts2000), clock nets on met3 and met4 (l4) | extraction adds 0.66 ns to the estimate |
 | `pclk` insertion | 3.314 ns, l1 | channel driver (x2), repeater spacing (ts2000) | the same estimate gap |
 | clock-pin slew at tt | 196.1 ps, l4 | clock nets on met3 and met4 (l4) | not traced |
+
+The runs named above ran on these commits: f1 on 80d5f7d, trials x2 to x5
+on the working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on
+2cb9b20, rp1 on 8dfd4a8 (on l1's routed database), eco1 on ce80689 (on
+l1's finished database), and l4 on 10b371a with the flow of bdc3d13.
 
 Continuous integration passes (run c13, commit 4dd7443, in a clean clone
 with an empty home). It took 2,139 s on an otherwise idle machine, over
