@@ -65,7 +65,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 if {[env_or ECO_REPAIR 1] && $mode eq "func"} {
+  # test_mode and test_se are constants in func, so neither buffer_ports nor repair_design
+  # buffered them, and in run l4 test_mode reached the clock multiplexers' select pins at
+  # 7.552 ns of slew at ss. Their case analysis is lifted for the design repair alone.
+  unset_case_analysis [get_ports {test_mode test_se}]
   repair_design -max_wire_length $max_wire_um
+  set_case_analysis 0 [get_ports {test_mode test_se}]
   swap_probe_cells
   repair_timing -setup -hold -hold_margin 0.03
   swap_probe_cells
@@ -116,6 +121,11 @@ foreach net [$block getNets] {
     }
   }
 }
+# nets whose pins lost their access points in an earlier session of this round
+source flow/route_common.tcl
+foreach net [access_nets $tag] {
+  dict set touched [$net getName] 1
+}
 set removed 0
 foreach name [dict keys $cells] {
   if {[$block findInst $name] eq "NULL"} {
@@ -143,15 +153,14 @@ filler_placement -prefix DECAP_ $decaps
 connect_supplies
 
 # detailed route
-# The router runs the repair stage's pass count, and a pin without an access point
-# (DRT-1231) has its net rerouted as there. Markers and antenna nets left over count the
-# whole layout, those from before the round too.
-source flow/route_common.tcl
+# The router runs the repair stage's pass count. A pin without an access point (DRT-1231)
+# ends the session, and the next one reroutes its net from the start (route_common.tcl).
+# Markers and antenna nets left over count the whole layout, those from before the round too.
 set violations 0
 set antenna_nets 0
 if {[dict size $touched] > 0} {
   set_thread_count [env_or ROUTE_THREADS 14]
-  route_detailed $reports/${tag}_drc.rpt
+  route_detailed $reports/${tag}_drc.rpt $tag
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/${tag}_antennas.rpt]
 }
@@ -166,7 +175,7 @@ if {$antenna_nets > 0 && [env_or ECO_ANTENNAS 1]} {
   repair_antennas -iterations 1 -ratio_margin 30
   filler_placement -prefix DECAP_ $decaps
   connect_supplies
-  route_detailed $reports/${tag}_antenna_drc.rpt
+  route_detailed $reports/${tag}_antenna_drc.rpt $tag
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/${tag}_antennas.rpt]
 }

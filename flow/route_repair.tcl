@@ -107,14 +107,14 @@ set round 0
 set rounds [env_or REPAIR_ROUNDS 0]
 while {($left > 0 || [llength $antennas] > 0) && $round < $rounds && $best_round == $round} {
   incr round
-  set nets [lsort -unique [concat [nets_at [markers $report]] $antennas]]
+  set nets [lsort -unique [concat [nets_at [markers $report]] $antennas [access_nets route_repair]]]
   puts "route_repair: round $round reroutes [llength $nets] nets"
   remove_fillers
   reroute $nets
   filler_placement -prefix DECAP_ $decaps
   connect_supplies
   set report $reports/route_repair_drc_$round.rpt
-  route_detailed $report
+  route_detailed $report route_repair
   set antenna_report $reports/route_repair_antennas_$round.rpt
   file delete $antenna_report
   if {[check_antennas -report_file $antenna_report] > 0} {
@@ -127,7 +127,7 @@ while {($left > 0 || [llength $antennas] > 0) && $round < $rounds && $best_round
     filler_placement -prefix DECAP_ $decaps
     connect_supplies
     set report $reports/route_repair_drc_${round}_antennas.rpt
-    route_detailed $report
+    route_detailed $report route_repair
   }
   set left [drt::detailed_route_num_drvs]
   set antenna_report $reports/route_repair_antennas_$round.rpt

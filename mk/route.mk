@@ -20,9 +20,9 @@ route: route-global
 
 # the nets at the router's last markers, rerouted
 route-repair: route
-	@$(STAGE) route-repair $(FLOW)/route_repaired.odb flow/common.tcl flow/route_repair.tcl flow/route_common.tcl $(FLOW)/route.odb.hash \
-	  ROUTE_THREADS=$(ROUTE_THREADS) -- \
-	  $(OPENROAD) flow/route_repair.tcl
+	@$(STAGE) route-repair $(FLOW)/route_repaired.odb flow/common.tcl flow/route_repair.tcl flow/route_common.tcl \
+	  flow/sessions.sh $(FLOW)/route.odb.hash ROUTE_THREADS=$(ROUTE_THREADS) -- \
+	  flow/sessions.sh $(FLOW)/route_repair_access_nets.txt -- $(OPENROAD) flow/route_repair.tcl
 
 finish: route-repair
 	@$(STAGE) finish $(FLOW)/finish.odb flow/common.tcl flow/finish.tcl $(FLOW)/route_repaired.odb.hash -- \
@@ -35,12 +35,14 @@ extract: finish
 	  bash -c 'for view in ss tt ff; do VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(FLOW)/extracted VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done'
 
 # the last repair on the routed layout, which writes the final database, DEF and netlists:
-# a round in func, then a round for hold in shift on its database
+# a round in func, then a round for hold in shift on its database, each in a fresh session
+# again where the router stopped on pins without access points
 eco: extract
-	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/route_common.tcl $(FLOW)/finish.odb.hash \
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/route_common.tcl flow/sessions.sh $(FLOW)/finish.odb.hash \
 	  $(FLOW)/extracted/edp_rx_ff.spef.hash $(SDC) constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
-	  bash -c "$(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl"
+	  bash -c "flow/sessions.sh $(FLOW)/eco_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
+	    ECO_MODE=shift flow/sessions.sh $(FLOW)/eco_shift_access_nets.txt -- $(OPENROAD) flow/eco.tcl"
 
 gds: eco
 	@$(STAGE) gds $(FLOW)/final.gds flow/gds.py $(FLOW)/final.odb.hash $(VIEWS) -- \
