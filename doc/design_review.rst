@@ -203,12 +203,12 @@ specification and of Ports and Registers.
      - The 188 lane ``aclk`` registers are held in the register block, and the crossing data carries the distance under its 10 ns bound.
      - Trial ae1 (2.841 ns on estimate, no overflow); run l4 (3.494 ns extracted, crossings pass)
    * - L11
-     - A reroute on a routed database stalls when its nets pass the crowded band west of the register block: the repair round and the ECO round of run l4 began at 38,657 and 40,031 markers and stalled near 18,000, as the repair round of l1 did. A few rerouted nets of 28 to 104 pins carried most markers in l1.
+     - A reroute on a routed database seemed to stall: the repair round and the ECO round of run l4 began at 38,657 and 40,031 markers and stalled near 18,000, as the repair round of l1 did. The cause is the retry after the router stopped on a pin without an access point (DRT-1231): the stopped router leaves the session's database without most of its wires, and the retry in the same session routed the whole layout again. The ECO's first attempt in l4 stood at 4,064 markers at 80% of its first pass, as l1's did, before it stopped.
      - high
-     - Repair rounds off by default and diodes only after the router in a session. Room for the wires at the register block's west edge is still to be made in the placement.
-     - Trials rp1 and eco1 on l1's layout; run l4 (stopped ECO)
+     - A router that stops on such a pin ends its session; the nets of those pins go to a list, and a fresh session reroutes them from the start with the others (``flow/sessions.sh``, at most six sessions). Repair rounds stay off by default, and diodes go in only after the router in a session.
+     - Run l5 (the ECO's ``func`` round took three sessions, and its passes went from 6,731 to 172 markers and on)
    * - L12
-     - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns.
+     - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns. Run l4's 1,846 extracted clock nets hold 287 mm of wire, 155 mm of it on met1 and met2, at 1.83 ohm/um on average (fitted per layer with the vias: 2.80, 2.44, 0.445 and 0.384 ohm/um on met1 to met4), against the model's 0.157 ohm/um. The east half of the ``lclk`` spine is one net of 3.5 mm with 11 taps (2,321 ohm, 0.693 pF extracted), and its far tap takes 1.14 ns against 0.61 ns estimated.
      - medium
-     - Open. The clock wire model is to be fitted again from l4's extracted clock nets.
-     - Run l4, own clock report
+     - Open. The clock resistance is a setting for trials (``CLOCK_WIRE_R``): at 1.0 ohm/um the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. Shorter repeater spacing on the spines, judged with that resistance, is the next change (trials c0 and c1).
+     - Run l4, own clock report on its extracted and estimated final database
