@@ -493,6 +493,63 @@ nothing to hold; the rows are removed. The run recorded
 area 553,590 um2, wire 3,671,600 um and 145.83 mW. The sign-off run took
 57 minutes on ten jobs, most of it in KLayout DRC.
 
+Clock resistance (trials c0 and c1)
+-----------------------------------
+
+Run l4's extracted final database holds 1,846 clock nets on 287 mm of
+wire: 80 mm on met1, 75 mm on met2, 102 mm on met3 and 30 mm on met4,
+although global routing keeps clock nets to met3 and met4 (the leaf nets
+reach their pins on met1 and met2, and the planted spines leave their
+guides there too). Their extracted resistance averages 1.83 ohm/um with
+the vias, fitted per layer as 2.80, 2.44, 0.445 and 0.384 ohm/um on met1
+to met4, while the tree stage estimated clock wires at 0.157 ohm/um. The
+worst ``lclk`` path of l4 shows where the 0.66 ns of ``lclk`` go: the
+east half of the spine is one net of 3,506 um (361 um on met1 and 466 um
+on met2) from ``lclk_trunk_east`` (clkbuf_16) to 11 taps, extracted at
+2,321 ohm and 0.693 pF against 0.58 pF estimated, and its far tap
+``lclk_spine_tap_13`` takes 1.14 ns against 0.61 ns estimated, with a
+slew of 1.05 ns at its input.
+
+The clock resistance is now a setting (``CLOCK_WIRE_R``, default
+unchanged). The own clock report on l4's final database with estimated
+wires at three resistances, against extraction:
+
+==========  ===============  ===============  ===============
+ohm/um      lclk, skew       pclk, skew       aclk, skew
+==========  ===============  ===============  ===============
+0.45        3.554, 0.501     3.401, 0.319     3.071, 0.213
+1.0         3.795, 0.744     3.579, 0.466     3.160, 0.240
+1.83        4.255, 1.093     3.932, 0.782     3.357, 0.348
+extracted   3.955, 1.082     3.559, 0.441     3.494, 0.361
+==========  ===============  ===============  ===============
+
+No single value fits every tree, since the trunks lie mostly on met3 and
+met4 and the leaves on met1 and met2; 1.0 ohm/um comes within 0.34 ns of
+each. Trials c0 and c1 built the tree again from l4's scan database
+(commit 72e6b7c, three threads) with the clock wires at 1.0 ohm/um, c0
+with the repeater spacing of 2,000 um and c1 with 800 um, and were read
+by the own clock report on estimated wires at the same resistance:
+
+=====  ============  ===============  ===============  ===============  ==========
+trial  spacing (um)  lclk, skew       pclk, skew       aclk             lclk setup
+=====  ============  ===============  ===============  ===============  ==========
+l4     2,000         3.795, 0.744     3.579, 0.466     3.160            +0.035
+c0     2,000         3.935, 0.394     3.564, 0.323     3.136            +0.036
+c1     800           4.121, 0.349     3.673, 0.319     3.285            +0.087
+=====  ============  ===============  ===============  ===============  ==========
+
+The l4 row is l4's tree read at 1.0 ohm/um; setup is the tree stage's
+worst ``lclk`` slack at ss. A tree built with the higher resistance
+halves the ``lclk`` skew, but its insertion does not fall, and closer
+repeaters add their own delay (c1), as on the old model in trials x3, x4,
+ts1500 and ts2000. The spacing is therefore not what limits insertion.
+What remains on the path is the clock multiplexer ``u_clocks.u_mux_lclk``
+(a mux2_2, 0.41 ns at ss), one clkbuf_16 loading a 3.5 mm spine with
+11 taps (0.83 ns, then 1.14 ns to the far tap), and three levels of the
+tree builder below each tap (1.5 ns). The next change is to the spine's
+load: each root driving fewer taps, at the taps' centre, on met3 and met4
+only.
+
 What failed or did not run
 --------------------------
 

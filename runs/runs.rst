@@ -66,6 +66,8 @@ eco1     ce80689   ECO round       -0.002    -0.002   0.033  n/a       6      n/
 c12      10b371a   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,891 s (continuous integration)
 l4       10b371a   sign-off (GDS)  -0.851    -9.443   -0.09  0         40     553,590     40,867  ~5.7 h  Run l4
 c13      4dd7443   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,139 s (continuous integration)
+c0       72e6b7c   clock tree      +0.036    0.00     0.100  n/a       n/a    n/r         n/r     ~17 min Clock resistance (trials c0 and c1)
+c1       72e6b7c   clock tree      +0.087    0.00     0.102  n/a       n/a    n/r         n/r     ~17 min Clock resistance (trials c0 and c1)
 =======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:
