@@ -550,6 +550,50 @@ tree builder below each tap (1.5 ns). The next change is to the spine's
 load: each root driving fewer taps, at the taps' centre, on met3 and met4
 only.
 
+The register block's west edge (trial h1)
+-----------------------------------------
+
+Most of l4's routing markers lay in one 80 um tile at x 3,740 to 3,820 um
+and y 380 to 460 um, at the west edge of the register block. Read from
+l4's routed database, the tile holds 56 a222oi and 32 a22oi gates of the
+read multiplexer of ``u_regs``, 249 antenna diodes and 281 decaps, and 237
+nets with a pin there come from west of x 3,700 um: 105 driven by the
+``aclk`` registers of ``u_hs_link_status``, 20 by those of
+``u_hs_pixel_status`` (both placed near x 3,540 um, outside the block)
+and 110 by placement buffers. Its global-route guides on met1 and met2
+are twice those of the tiles around it (282 against about 140 on met1
+in a 20 um tile). The cells fill 43% of the area, so the wires, not the
+cells, crowd it, and the register block's east half at x 3,920 to
+4,060 um is nearly empty.
+
+Trial h1 (commit 72e6b7c, four threads, to global routing) held the 470
+``aclk`` registers of the two status handshakes in the register block
+(``STATUS_ACLK_EAST=1``) and widened the block by a box of 300 x 268 um
+west of it above lane 3 (``REGISTERS_WEST_UM=300``), so that the long
+wires would be the crossing data, one flop input each:
+
+=====================================  ==================  ==================
+figure                                 l4                  h1
+=====================================  ==================  ==================
+global route overflow                  0                   0
+global route wire (um)                 4,635,392           4,720,759
+antenna diodes                         6,586               7,195
+20 um tiles with 200 or more guides    43 met1, 6 met2     71 met1, 16 met2
+hottest tile, met1 guides              282 (3,780, 420)    284 (3,560, 60)
+worst setup at ss, placement           -0.329 lclk         +0.252 lclk
+worst setup at ss, tree                +0.035 lclk         +0.149 lclk
+=====================================  ==================  ==================
+
+The crowding moved to the new box's south-west corner beside lane 3
+(x 3,500 to 3,620 um, y 40 to 280 um) and spread over more tiles, with
+more diodes, although timing at the tree improved. The rule does not
+relieve the band and stays off. What concentrates the wires is the
+read multiplexer itself: every status bit of the link, the lanes and the
+pixel side meets its 32 outputs in one place. A multiplexer per source
+group, placed with its sources, with a registered stage before the
+register block (an APB wait state), would bring 32 wires a group to the
+block instead of every bit; that is an RTL change and was not made.
+
 What failed or did not run
 --------------------------
 

@@ -68,6 +68,7 @@ l4       10b371a   sign-off (GDS)  -0.851    -9.443   -0.09  0         40     55
 c13      4dd7443   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,139 s (continuous integration)
 c0       72e6b7c   clock tree      +0.036    0.00     0.100  n/a       n/a    n/r         n/r     ~17 min Clock resistance (trials c0 and c1)
 c1       72e6b7c   clock tree      +0.087    0.00     0.102  n/a       n/a    n/r         n/r     ~17 min Clock resistance (trials c0 and c1)
+h1       72e6b7c   global route    +0.149    0.00     0.102  0         n/a    2,455,695   40,776  ~47 min The register block's west edge (trial h1)
 =======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================
 
 n/a: not applicable at that stage. n/r: not recorded by that run. TD:
