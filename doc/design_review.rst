@@ -210,5 +210,5 @@ specification and of Ports and Registers.
    * - L12
      - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns. Run l4's 1,846 extracted clock nets hold 287 mm of wire, 155 mm of it on met1 and met2, at 1.83 ohm/um on average (fitted per layer with the vias: 2.80, 2.44, 0.445 and 0.384 ohm/um on met1 to met4), against the model's 0.157 ohm/um. The east half of the ``lclk`` spine is one net of 3.5 mm with 11 taps (2,321 ohm, 0.693 pF extracted), and its far tap takes 1.14 ns against 0.61 ns estimated.
      - medium
-     - Open. The clock resistance is a setting for trials (``CLOCK_WIRE_R``): at 1.0 ohm/um the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). The spine's load (one clkbuf_16 to 11 taps over 3.5 mm) and the mux2_2 at the root are what remain to change.
+     - Open. With the clock resistance set to 1.0 ohm/um for trials (commit 72e6b7c) the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). The spine's load (one clkbuf_16 to 11 taps over 3.5 mm) and the mux2_2 at the root are what remain to change.
      - Run l4, own clock report on its extracted and estimated final database; trials c0 and c1

@@ -207,13 +207,11 @@ proc unconnected_supplies {} {
 # length (672.6, 629.9 and 558.5 pF on 3.562 m at the max, typical and min corners; fit by
 # scripts/wire_lengths.tcl and scripts/fit_wire_rc.py). Resistance is the LEF's sheet
 # resistance over the minimum width: met2 for signal nets, met3 for clock nets.
-# CLOCK_WIRE_R (ohm/um) sets the clock resistance for trials: run l4's 1,846 extracted clock
-# nets averaged 1.83 ohm/um with their vias, with 155 of their 287 mm on met1 and met2.
 proc wire_model {{corners {ss tt ff}}} {
   set capacitance {ss 0.1888 tt 0.1768 ff 0.1568}
   foreach corner $corners {
     set c [expr {[dict get $capacitance $corner] * 1e-3}]
     set_wire_rc -corner $corner -signal -resistance [expr {0.125 / 0.14 * 1e-3}] -capacitance $c
-    set_wire_rc -corner $corner -clock -resistance [expr {[env_or CLOCK_WIRE_R [expr {0.047 / 0.30}]] * 1e-3}] -capacitance $c
+    set_wire_rc -corner $corner -clock -resistance [expr {0.047 / 0.30 * 1e-3}] -capacitance $c
   }
 }

@@ -320,44 +320,6 @@ if {[env_or LANE_ACLK_EAST 1]} {
   puts "floorplan: region registers takes $moved lane aclk registers"
 }
 
-# aclk side of the status crossings, and more room for the register block
-# In run l4 the aclk registers of the link and pixel status handshakes lay west of the
-# register block, and their 125 outputs and 110 buffered status nets entered its read
-# multiplexer in one 80 um tile at x 3,740 to 3,820 um, y 380 to 460 um, which held 249
-# antenna diodes and twice the global-route guides of its neighbours, and most of the
-# routing markers. STATUS_ACLK_EAST holds those registers in the register block, so that
-# the long wires are the crossing data, one flop input each, and REGISTERS_WEST_UM widens
-# the block by a box of that width west of it above lane 3. Both are off by default until
-# a routed run has them.
-set registers_extension [env_or REGISTERS_WEST_UM 0.0]
-if {$registers_extension > 0} {
-  set region [[$block findGroup registers] getRegion]
-  set region_west [expr {$registers_west - $registers_extension}]
-  set region_top [expr {$packet_y + $packet_height}]
-  odb::dbBox_create $region {*}[lmap value [list $region_west $middle_y0 $registers_west $region_top] {dbu $value}]
-  puts [format "floorplan: region registers adds (%.0f %.0f %.0f %.0f)" $region_west $middle_y0 $registers_west $region_top]
-}
-if {[env_or STATUS_ACLK_EAST 0]} {
-  set group [$block findGroup registers]
-  set moved 0
-  foreach iterm [dict get $domains aclk registers] {
-    set inst [$iterm getInst]
-    set plain [plain_name $inst]
-    if {[string first "u_hs_link_status." $plain] != 0 && [string first "u_hs_pixel_status." $plain] != 0} {
-      continue
-    }
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] removeInst $inst
-    }
-    $group addInst $inst
-    incr moved
-  }
-  if {$moved == 0} {
-    error "floorplan: no aclk register of the status handshakes found"
-  }
-  puts "floorplan: region registers takes $moved aclk registers of the status handshakes"
-}
-
 # logic of each region
 # Flat synthesis names only the registers after their unit, and the placer keeps every cell
 # outside a group out of its region, so a unit's logic ended up piled on its region's edges.

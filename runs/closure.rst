@@ -510,8 +510,10 @@ on met2) from ``lclk_trunk_east`` (clkbuf_16) to 11 taps, extracted at
 ``lclk_spine_tap_13`` takes 1.14 ns against 0.61 ns estimated, with a
 slew of 1.05 ns at its input.
 
-The clock resistance is now a setting (``CLOCK_WIRE_R``, default
-unchanged). The own clock report on l4's final database with estimated
+Commit 72e6b7c made the clock resistance a setting (``CLOCK_WIRE_R``,
+default unchanged) for these trials; the setting was taken out again
+afterwards, so that the flow of the closing run is the one that built
+run l5. The own clock report on l4's final database with estimated
 wires at three resistances, against extraction:
 
 ==========  ===============  ===============  ===============
@@ -587,7 +589,8 @@ worst setup at ss, tree                +0.035 lclk         +0.149 lclk
 The crowding moved to the new box's south-west corner beside lane 3
 (x 3,500 to 3,620 um, y 40 to 280 um) and spread over more tiles, with
 more diodes, although timing at the tree improved. The rule does not
-relieve the band and stays off. What concentrates the wires is the
+relieve the band, and both settings (in ``flow/floorplan.tcl`` of commit
+72e6b7c, off by default) were taken out again. What concentrates the wires is the
 read multiplexer itself: every status bit of the link, the lanes and the
 pixel side meets its 32 outputs in one place. A multiplexer per source
 group, placed with its sources, with a registered stage before the
