@@ -8,9 +8,9 @@ edge. The block has no partitions, so its timing views are complete at its
 boundary. Its function, ports and registers are specified in Ports and
 Registers, and its structure in the block specification.
 
-The figures below were measured on the routed database of run l4 (flow of
-commit bdc3d13, without post-route repair) where a table names l4, and of
-run f1 (commit 80d5f7d) where it names f1. The layout will change in later runs, and each table that holds
+The figures below were measured on the final database of run l5 (commit
+8bd556d, after the ECO's repair) where a table names l5, and of run f1
+(commit 80d5f7d) where it names f1. The layout will change in later runs, and each table that holds
 measured figures names its run, so that it can be replaced as a whole.
 Figures on SRAM paths rest on the kit's typical-only SRAM views and are
 estimates.
@@ -114,26 +114,26 @@ clock                   period (ns)  source                       uncertainty (n
 
 The insertion delay below is the latest arrival at a register clock pin, and
 the skew the spread of those arrivals, with the SDC's 5% derate and the
-hand-off parasitics of run l4. SRAM clock pins are not counted. The figures
+hand-off parasitics of run l5. SRAM clock pins are not counted. The figures
 come from ``scripts/boundary_timing.tcl`` run at one corner a session, and
 at ss they equal the project's clock report. The specification's targets are 3.0 ns and 0.5 ns on the lane
 clocks and 3.5 ns and 0.8 ns on the others, measured at ss.
 
 ==========  ===================  ===================  ===================
-run l4      ss insertion, skew   tt insertion, skew   ff insertion, skew
+run l5      ss insertion, skew   tt insertion, skew   ff insertion, skew
 ==========  ===================  ===================  ===================
-``rclk0``   2.651, 0.333         1.431, 0.198         0.922, 0.126
-``rclk1``   2.733, 0.264         1.476, 0.154         0.945, 0.089
-``rclk2``   2.868, 0.210         1.538, 0.122         0.985, 0.077
-``rclk3``   2.941, 0.371         1.559, 0.207         0.992, 0.133
-``lclk``    3.955, 1.082         2.173, 0.611         1.386, 0.369
-``aclk``    3.494, 0.361         1.910, 0.204         1.214, 0.133
-``pclk``    3.559, 0.441         1.949, 0.271         1.244, 0.152
+``rclk0``   2.628, 0.334         1.427, 0.199         0.919, 0.126
+``rclk1``   2.725, 0.262         1.476, 0.153         0.946, 0.089
+``rclk2``   2.854, 0.216         1.534, 0.125         0.982, 0.079
+``rclk3``   2.931, 0.385         1.556, 0.215         0.991, 0.137
+``lclk``    3.915, 1.083         2.155, 0.613         1.375, 0.370
+``aclk``    3.467, 0.369         1.900, 0.210         1.208, 0.136
+``pclk``    3.531, 0.443         1.939, 0.272         1.241, 0.152
 ==========  ===================  ===================  ===================
 
-In run l4 the ``lclk`` tree misses its targets at ss (3.955 ns and 1.082
-ns of skew) and ``pclk`` its insertion target by 0.059 ns. The ``aclk``
-tree, now local to the register block, and the lane trees meet theirs.
+In run l5 the ``lclk`` tree misses its targets at ss (3.915 ns and 1.083
+ns of skew) and ``pclk`` its insertion target by 0.031 ns. The ``aclk``
+tree, local to the register block, and the lane trees meet theirs.
 
 Port timing
 -----------
@@ -147,47 +147,43 @@ output drives 30 fF.
 The slack is the worst over the interface's ports with the budget as input
 or output delay. Setup is the worst case at ss and hold at ff, from
 ``scripts/boundary_timing.tcl`` on the database and hand-off parasitics of
-run l4. Reset ports are bounded to 10 ns and carry no hold check.
+run l5. Reset ports are bounded to 10 ns and carry no hold check.
 
 ======================  ============  ==========================  ===================  ===================
-run l4                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
+run l5                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
 ======================  ============  ==========================  ===================  ===================
-lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.151               +0.708
-lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.323               +0.642
-lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.452               +0.582
-lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.325               +0.667
-APB inputs              ``aclk``      input 0 min, 9.0 max        +0.458               +0.279
-APB outputs             ``aclk``      output 0 min, 9.0 max       +6.494               +0.507
-pixel output            ``pclk``      output 0 min, 5.9 max       +4.680               +0.348
-``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +0.218               +0.860
-resets                  own clock     10 ns to every domain       +4.776
+lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.151               +0.709
+lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.328               +0.641
+lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.438               +0.586
+lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.309               +0.672
+APB inputs              ``aclk``      input 0 min, 9.0 max        +0.579               +0.312
+APB outputs             ``aclk``      output 0 min, 9.0 max       +7.157               +0.438
+pixel output            ``pclk``      output 0 min, 5.9 max       +4.682               +0.348
+``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +1.309               +0.865
+resets                  own clock     10 ns to every domain       +4.782
 ======================  ============  ==========================  ===================  ===================
 
-Every interface meets its budget in run l4 by this script's measure, the
-APB inputs with 0.458 ns and the ``pll_*`` outputs with 0.218 ns to spare
-at ss. Sign-off's own port check finds ``pll_freq[6]`` 0.124 ns short at
-ss on the same layout, and the difference between the two measures has not
-been traced. Run l4's
-final database has no post-route repair, so these figures are not those
-of a finished block.
+Every interface meets its budget in run l5 by this script's measure, the
+APB inputs with 0.579 ns and the ``pll_*`` outputs with 1.309 ns to spare
+at ss, and sign-off's own port checks pass on the same layout.
 
 Mean clock arrival
 ~~~~~~~~~~~~~~~~~~
 
 The budgets above count from these arrivals, which the chip must add to its
 own clock latency when it times the paths to and from the block. They are
-the mean arrivals at the registers in run l4, from the same script.
+the mean arrivals at the registers in run l5, from the same script.
 
 ==========  ==========  ==========  ==========
-run l4      ss (ns)     tt (ns)     ff (ns)
+run l5      ss (ns)     tt (ns)     ff (ns)
 ==========  ==========  ==========  ==========
-``rclk0``   2.477       1.326       0.856
-``rclk1``   2.625       1.414       0.905
-``rclk2``   2.772       1.484       0.948
-``rclk3``   2.758       1.461       0.931
-``lclk``    3.560       1.938       1.240
-``aclk``    3.293       1.800       1.144
-``pclk``    3.306       1.802       1.158
+``rclk0``   2.455       1.322       0.854
+``rclk1``   2.617       1.413       0.905
+``rclk2``   2.754       1.478       0.945
+``rclk3``   2.743       1.456       0.929
+``lclk``    3.508       1.913       1.226
+``aclk``    3.254       1.783       1.134
+``pclk``    3.278       1.792       1.155
 ==========  ==========  ==========  ==========
 
 Resets

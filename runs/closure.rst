@@ -493,6 +493,99 @@ nothing to hold; the rows are removed. The run recorded
 area 553,590 um2, wire 3,671,600 um and 145.83 mW. The sign-off run took
 57 minutes on ten jobs, most of it in KLayout DRC.
 
+Run l5
+------
+
+Run l5 is ``make signoff`` in a clean clone of commit 8bd556d, whose flow
+differs from l4's only in the stages after detailed routing: a router
+that stops on a pin without an access point (DRT-1231) ends its session,
+and a fresh session reroutes that pin's net from the start
+(``flow/sessions.sh``), and the ECO buffers ``test_mode`` and
+``test_se``. In l4 the ECO's first attempt had stood at 4,064 markers at
+80% of its first pass, as l1's did, before the router stopped on such a
+pin; the retry in the same session then began at 40,031 markers, because
+the stopped router had left the database without most of its wires. The
+stalls that l4 blamed on the crowded band came from that retry.
+
+The build folder of l5 started as a copy of l4's, so every stage up to
+detailed routing was taken as it stood, by the digests of its inputs,
+which l5's commit leaves unchanged; the route stage's digest file, which
+had been removed from l4's folder, was written again from the same inputs
+by hand. The repair stage (no rounds) took 6 s, the finishing stage 27 s,
+extraction 195 s and the ECO 9,203 s.
+
+- ``func`` round, three sessions. The first stopped at 90% of its first
+  pass on the reset pins of ``u_hs_attributes.dst_data[33]`` and
+  ``u_tracker.u_count_sync.second_stage[8]``, the second in its third
+  pass on that of ``u_tracker.reference[9]``; each fresh session
+  rerouted those nets with the rest. The repair: repair_design found 370
+  slew, 54 capacitance and 7 long-wire misses and resized 216 cells and
+  added 146 buffers, setup repair resized 5 cells on 21 endpoints, and
+  hold repair added 19 buffers. 386 cells were added or resized and 629
+  nets rerouted. The router's passes went 6,731, 1,234, 888, 315, 253,
+  219, 215, 195, 174, 172, 130, 71 and 59 markers; 12 nets broke the
+  antenna rule, and the antenna round took them to 4 at 124 markers. On
+  the parasitics of the layout before it, the round put setup at ss from
+  -0.851 to +0.064 ns, hold from -0.092 to +0.034 ns and its count of
+  slew, load and fanout misses from 1,799 to 445.
+- ``shift`` round, one session: 2 hold buffers (hold -0.054 to +0.036 ns
+  in shift) and 4 nets. Its router reworked the whole layout's markers:
+  65, 65, 65, 55, 55, 30, 30, 14, 13, 13, 13 and 0; the antenna round took
+  the 4 antenna nets to none, and its passes ended at 0 markers. The ECO
+  ended clean.
+
+The make was stopped after the GDS, as in l4, and the recording sign-off
+run, the hand-off and the own checks ran side by side from the same build
+by hand.
+
+Sign-off of run l5
+------------------
+
+=========================  =====================  =====================
+figure                     run l4                 run l5
+=========================  =====================  =====================
+routing markers            123                    0
+antenna nets               4                      0
+LVS                        9 shorts               clean
+KLayout rules              40 markers             DRC_FIGURE
+setup at ss                -0.851 (22 endpoints)  -0.655 (14 endpoints)
+hold, every corner         -0.092 at tt           met
+slew over, ss              1,564 pins             331 pins
+capacitance over, ss       235 pins               31 pins
+clock-pin slew at tt       196.1 ps, 36 pins      190.2 ps, 36 pins
+lclk insertion, skew       3.955, 1.082           3.915, 1.083
+pclk insertion             3.559                  3.531
+aclk insertion, skew       3.494, 0.361           3.467, 0.369
+IR drop vccd1, vssd1       1.74%, 1.48%           1.74%, 1.48%
+=========================  =====================  =====================
+
+Routing, antennas and LVS are clean for the first time, and hold is met at
+every corner in both modes. What remains:
+
+- Setup at ss -0.655 ns on 14 endpoints, all ``u_tracker.fraction``: the
+  path from ``u_tracker.ratio_gap[0]`` is a carry chain of 11.4 ns at ss,
+  launched at 3.86 ns from the far tap of the ``lclk`` spine
+  (``lclk_spine_tap_13``, 1.13 ns) and captured at 3.00 ns from a near
+  one (``lclk_spine_tap_9``, 0.58 ns). The ECO's setup repair read the
+  parasitics of the layout before it and expected +0.064 ns; it does not
+  extract again and repeat.
+- Slew over on 331 pins at ss, of which 123 are SRAM inputs held to
+  0.1 ns (line-buffer ``addr1`` pins up to 0.239 ns) and 95 antenna
+  diodes, worst ``place9280/A`` at 3.591 ns; capacitance over on 31 pins,
+  worst ``max_length13096/X`` at 195.6 fF against 81.49. The ``test_mode``
+  net, 7.552 ns in l4, is no longer among them.
+- Clock-pin slew at tt 190.2 ps on 36 pins, worst
+  ``u_packets.memory_data_q[7]_reg/CLK``, whose net from a level-2 buffer
+  of the ``lclk`` tree also reaches two registers 440 um north, across
+  the packet SRAM.
+- The own clock report: ``lclk`` 3.915 ns with 1.083 ns of skew and
+  ``pclk`` 3.531 ns against 3.5 (see Clock resistance below).
+- The hand-off Liberty check: 6 of 408 arcs, the ``test_so`` rise arcs in
+  shift at ss, 10.2 to 15.0 ps from the timer against 10.
+
+The scan shift simulation, the reset simulation and the Gray bus report
+pass, as do the hand-off LEF, netlist and SDC checks. VERDICT_PARAGRAPH
+
 Clock resistance (trials c0 and c1)
 -----------------------------------
 
