@@ -206,9 +206,14 @@ specification and of Ports and Registers.
      - A reroute on a routed database seemed to stall: the repair round and the ECO round of run l4 began at 38,657 and 40,031 markers and stalled near 18,000, as the repair round of l1 did. The cause is the retry after the router stopped on a pin without an access point (DRT-1231): the stopped router leaves the session's database without most of its wires, and the retry in the same session routed the whole layout again. The ECO's first attempt in l4 stood at 4,064 markers at 80% of its first pass, as l1's did, before it stopped.
      - high
      - A router that stops on such a pin ends its session; the nets of those pins go to a list, and a fresh session reroutes them from the start with the others (``flow/sessions.sh``, at most six sessions). Repair rounds stay off by default, and diodes go in only after the router in a session.
-     - Run l5 (the ECO's ``func`` round took three sessions, and its passes went from 6,731 to 172 markers and on)
+     - Run l5: the ECO's ``func`` round took three sessions and its passes went from 6,731 to 59 markers, and the ``shift`` round ended with no marker and no antenna net; sign-off finds routing, DRC, LVS and antennas clean
    * - L12
      - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns. Run l4's 1,846 extracted clock nets hold 287 mm of wire, 155 mm of it on met1 and met2, at 1.83 ohm/um on average (fitted per layer with the vias: 2.80, 2.44, 0.445 and 0.384 ohm/um on met1 to met4), against the model's 0.157 ohm/um. The east half of the ``lclk`` spine is one net of 3.5 mm with 11 taps (2,321 ohm, 0.693 pF extracted), and its far tap takes 1.14 ns against 0.61 ns estimated.
      - medium
      - Open. With the clock resistance set to 1.0 ohm/um for trials (commit 72e6b7c) the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). The spine's load (one clkbuf_16 to 11 taps over 3.5 mm) and the mux2_2 at the root are what remain to change.
      - Run l4, own clock report on its extracted and estimated final database; trials c0 and c1
+   * - L13
+     - The register block's read multiplexer gathers every status bit of the link, the lanes and the pixel side at the block's west edge. In run l4 one 80 um tile there held 88 of its AOI gates, 249 antenna diodes and 237 nets from the west, with twice the global-route guides of its neighbours, and most of the routing markers. Holding the status handshakes' ``aclk`` registers in a widened register block (trial h1) moved the crowding west and raised the tiles with 200 or more met1 guides from 43 to 71.
+     - low
+     - The widening and the rule are not kept. Run l5 routes clean with the band as it is. A multiplexer per source group with a registered stage before the register block would bring 32 wires a group to it; that is an RTL change and was not made.
+     - Trial h1; run l5

@@ -55,13 +55,13 @@ the SRAMs and land on their met4 rings.
 item                            value
 ==============================  ===============================================================
 supplies                        ``vccd1`` (1.8 V) and ``vssd1``
-static IR drop, run l4          1.74% on ``vccd1`` and 1.48% on ``vssd1`` against 3% per rail,
+static IR drop, run l5          1.74% on ``vccd1`` and 1.48% on ``vssd1`` against 3% per rail,
                                 with ideal supplies at the met5 pins and 8 mW for each SRAM
-power at the workload, run l4   145.83 mW
+power at the workload, run l5   145.86 mW
 ==============================  ===============================================================
 
 The drop in the chip's own grid up to the block's met5 pins adds to the
-block's drop, so with the figures of run l4 the chip's grid may drop at most
+block's drop, so with the figures of run l5 the chip's grid may drop at most
 1.26% on ``vccd1`` and 1.52% on ``vssd1`` up to those pins.
 
 Keep-outs and routing over the block

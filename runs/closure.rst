@@ -547,7 +547,7 @@ figure                     run l4                 run l5
 routing markers            123                    0
 antenna nets               4                      0
 LVS                        9 shorts               clean
-KLayout rules              40 markers             DRC_FIGURE
+KLayout rules              40 markers             clean
 setup at ss                -0.851 (22 endpoints)  -0.655 (14 endpoints)
 hold, every corner         -0.092 at tt           met
 slew over, ss              1,564 pins             331 pins
@@ -559,7 +559,7 @@ aclk insertion, skew       3.494, 0.361           3.467, 0.369
 IR drop vccd1, vssd1       1.74%, 1.48%           1.74%, 1.48%
 =========================  =====================  =====================
 
-Routing, antennas and LVS are clean for the first time, and hold is met at
+Routing, antennas, DRC and LVS are clean for the first time, and hold is met at
 every corner in both modes. What remains:
 
 - Setup at ss -0.655 ns on 14 endpoints, all ``u_tracker.fraction``: the
@@ -584,7 +584,20 @@ every corner in both modes. What remains:
   shift at ss, 10.2 to 15.0 ps from the timer against 10.
 
 The scan shift simulation, the reset simulation and the Gray bus report
-pass, as do the hand-off LEF, netlist and SDC checks. VERDICT_PARAGRAPH
+pass, as do the hand-off LEF, netlist and SDC checks.
+
+The first sign-off run, at 8bd556d, also failed routing, antenna, DRC and
+LVS, only because their pending rows from l4 found nothing to hold. With
+those rows removed, the recording run at commit a66d163 (the same flow
+files) ended::
+
+    SIGNOFF OPEN edp_rx (not signed off): 26 passed; open: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+It recorded ``runs/signoff.csv``: setup slack -0.655 ns, hold slack
++0.036 ns, cell area 555,920 um2, wire 3,657,500 um and 145.86 mW. The
+sign-off runs took 58 and 55 minutes, most of it in KLayout DRC. The own
+checks at a66d163 gave the same figures as at 8bd556d.
 
 Clock resistance (trials c0 and c1)
 -----------------------------------
@@ -693,6 +706,27 @@ block instead of every bit; that is an RTL change and was not made.
 What failed or did not run
 --------------------------
 
+- Run l5 did not place, build the tree or route: it took l4's databases
+  up to detailed routing from a copy of l4's build folder, whose route
+  stage digest file had been removed and was written again by hand from
+  the same inputs. Its make was stopped after the GDS, and the hand-off
+  (``HANDOFF_FROM=``), the own checks and the sign-off run ran by hand.
+- Run l5's first sign-off run, at 8bd556d, failed routing, antenna, DRC
+  and LVS only on their pending rows from l4, which found nothing to hold;
+  the rows were removed, and the recording sign-off run and the own checks
+  ran again at commit a66d163, whose flow files equal 8bd556d's.
+- In l5's ``func`` round the antenna round took 12 antenna nets to 4 but
+  the markers from 59 to 124; the ``shift`` round's router then cleared
+  them. The ECO keeps the database after its antenna round whatever its
+  count, and does not compare it with the one before.
+- The ECO repairs on the parasitics of the layout before it and runs once:
+  l5's ``func`` round expected setup at +0.064 ns, and sign-off on the
+  extracted result found -0.655 ns.
+- Trials c0, c1 and h1 ran from commit 72e6b7c, whose trial settings were
+  taken out again (commit c621958); no trial reached detailed routing.
+- The clock-pin slew at tt and the six Liberty arcs have had fewer than
+  three attempts of their own, and the cause of the Liberty difference is
+  not traced.
 - Run l3 (commit d09469b, the flow of l2) was stopped in detailed routing
   once trial ae1 had shown the ``aclk`` tree under its limit, and run l4
   took its place from an empty build folder.

@@ -12,21 +12,35 @@ tracker steers the video PLL. The controller reaches the registers over APB.
 
 ![Placed floorplan](doc/images/floorplan.png)
 
-The timing-driven placement of run l4 (flow of commit bdc3d13), drawn by
-`scripts/floorplan_picture.tcl` in the place stage: the six line-buffer
-SRAMs in a row, the packet SRAM at the east end, the four lanes along the
-south edge above their pins, in lane order, and the register block with
-the lanes' `aclk` registers west of the packet SRAM.
+The timing-driven placement of run l4 (flow of commit bdc3d13), which run
+l5 took as it stood, drawn by `scripts/floorplan_picture.tcl` in the place
+stage: the six line-buffer SRAMs in a row, the packet SRAM at the east
+end, the four lanes along the south edge above their pins, in lane order,
+and the register block with the lanes' `aclk` registers west of the
+packet SRAM.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of run l4, drawn from its GDS by
-`scripts/layout_picture.py` (`make layout-picture`): met1 to met4 signal
-wiring with the met4 and met5 power straps. This layout has no post-route
-repair (see Status). Worst paths per clock, mode and corner and the
-global-route summary of that run are in `doc/reports/worst_paths.txt`.
+The final layout of run l5 (commit 8bd556d, release 1.0), drawn from its
+GDS by `scripts/layout_picture.py` (`make layout-picture`): met1 to met4
+signal wiring with the met4 and met5 power straps. Worst paths per clock,
+mode and corner of that run are in `doc/reports/worst_paths.txt`, and the
+hand-off checks in `doc/reports/handoff_checks.txt`.
 
 ## Status
+
+**Release 1.0** is the layout of run l5, recorded by the sign-off run at
+commit a66d163. It is **not signed off**: the `signoff` command ends
+
+    SIGNOFF OPEN edp_rx (not signed off): 26 passed; open: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and three of its checks stay open on their pending rows (setup slack,
+clock-pin slew, slew and capacitance), with two of the project's own
+scripts failing (the clock report and the Liberty check of the hand-off).
+What is open, with its figure, its row in `signoff/pending` and the
+attempts made, is listed below; the integrator should read it before
+using the views.
 
 The RTL was frozen at the content of commit 7e1dc59. Since then it has
 changed only for a listed reason, each a row of the design review
@@ -35,73 +49,59 @@ changed only for a listed reason, each a row of the design review
 an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
-sections. The netlist has 37,770 cells after scan replacement (runs l1, commit
-2cb9b20, and l4, commit 10b371a) against 36,354 at freeze, and the floorplan keeps the frozen outline,
-a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
+sections. The netlist has 37,779 cells after scan replacement against
+36,354 at freeze, and the floorplan keeps the frozen outline, a die of
+4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 1,156.00 um.
 
-The design is **not signed off**, and no release has been made. The latest
-full run is l4: `make signoff` from an empty build folder in a clean
-checkout of commit 10b371a, whose flow holds the lanes' `aclk` registers
-in the register block. During the run the repair stage's reroute round
-and then the ECO's `func` round were stopped, each after its first passes
-had grown from 123 routing markers to about 40,000 and stalled near
-18,000. The repair round is now off by default (commit bdc3d13), and the
-final database of l4 is its detailed route without the ECO's repair
-(`ECO_REPAIR=0`). Its sign-off run in both modes at every corner ends
-SIGNOFF FAIL (20 checks passed; grid and IR drop failed only on their
-stale pending rows, which are now removed; routing, antenna, DRC, LVS,
-slack, clocks and electrical open) and recorded `runs/signoff.csv`
-(`runs/closure.rst`, section Sign-off of run l4). Every check that it left
-open or failed stands in `signoff/pending` with its figure and cause.
+Run l5 is `make signoff` in a clean clone of commit 8bd556d, with its
+build folder started from a copy of run l4's: every stage up to detailed
+routing was taken by the digests of its inputs (the route stage's digest
+file, removed from l4's folder, was written again from the same inputs by
+hand), and the finishing, extraction, ECO, GDS and hand-off stages ran.
+Its ECO ran in fresh sessions after the router stopped on pins without
+access points, which in l4 had made the same round restart from 40,031
+markers; it repaired setup, hold and design rules in `func`, hold in
+`shift`, and ended with no routing marker and no antenna net. The make
+was stopped after the GDS, and the hand-off, the own checks and the
+sign-off runs ran beside each other by hand from the same build. The flow
+files of commit a66d163 are those of 8bd556d (the trial settings that
+came between were taken out again), and `make gds` and `make handoff`
+there find every stage up to date; the recording sign-off run
+and the own checks ran again at that commit (`runs/closure.rst`, sections
+Run l5 and Sign-off of run l5; `runs/signoff.csv`).
 
-- Closed in l4: port skew, `constrained` and `exceptions`, crossings,
-  equivalence, the power grid, power, parasitics, corners, structure,
-  RTL and gate-level simulation, bench and coverage; in the own checks the
-  lane trees, the `aclk` tree (3.494 ns, skew 0.361 ns, from 4.420 and
-  0.812 in l1), `pclk` skew, the `test_clk` spread in shift (0.355 ns),
-  the Gray bus report, the scan shift simulation and the reset
-  simulation.
-- Open in l4 because the ECO's repair did not run (in l1 it met setup and
-  `func` hold at every corner): setup at ss -0.851 ns in the tracker,
-  hold at tt and ff down to -0.092 ns on scan inputs of the packet store,
-  1,564 slew and 235 capacitance misses at ss, and 4 antenna nets (ratio
-  up to 595 against 400).
-- Open in l4 from the routing: 123 routing markers after detailed
-  routing, most of them in the band west of the register block, where the
-  link status handshake and the counters meet the register block's read
-  multiplexer; sign-off finds 73 rule markers and 12 net shorts, LVS 9
-  shorts and the KLayout rules 40 markers, all at those markers.
-  Rerouting nets in that band makes the router stall, so the fix must
-  come from the placement (room for the wires at the register block's
-  west edge) before the ECO can run.
-- Open in l4 on the clock trees: `lclk` insertion 3.955 ns with 1.082 ns
-  of skew and `pclk` insertion 3.559 ns, against 3.5 and 0.8, and a
-  clock-pin slew at tt of 196.1 ps on 36 of 10,089 pins against 150.
-  Extraction adds 0.42 to 0.66 ns to the tree's estimates, so the tree
-  builder's clock wire model is optimistic.
+- Closed in l5: routing (0 markers), antennas, DRC (KLayout rules;
+  density is not checked by the command), LVS, hold at every corner in
+  both modes, port skew, `constrained` and `exceptions`, crossings,
+  equivalence, the power grid and IR drop, power, parasitics, corners,
+  structure, RTL and gate-level simulation, bench, coverage and mutants;
+  in the own checks the lane trees, the `aclk` tree, `pclk` skew, the
+  `test_clk` spread in shift, the Gray bus report, the scan shift
+  simulation, the reset simulation and the hand-off LEF, netlist and SDC
+  checks.
+- Open: setup at ss -0.655 ns on 14 endpoints of the tracker, clock-pin
+  slew at tt 190.2 ps on 36 pins, 331 slew and 31 capacitance misses at
+  ss, `lclk` insertion 3.915 ns with 1.083 ns of skew and `pclk`
+  insertion 3.531 ns, and 6 of 408 Liberty arcs 10.2 to 15.0 ps from the
+  timer.
 
-The attempts so far on each open class, with their best figures, are
-listed in `runs/closure.rst`:
+| open item | figure, run l5 | pending row | attempts (record in `runs/`) | limiting cause |
+|---|---|---|---|---|
+| setup at ss | -0.655 ns, 14 endpoints, `u_tracker.ratio_gap[0]` to `fraction[9]` | `edp_rx:slack` | tracker redesign with short carry chains (row S10); timing-driven placement with repair (l1 to l5); the ECO's setup repair (l1 +0.031 ns, l5) | an 11.4 ns carry chain launched 0.55 ns late from the far end of the `lclk` spine; the ECO repairs on the parasitics from before it and does not repeat |
+| slew and capacitance | 331 slew (123 SRAM inputs at 0.1 ns, 95 diodes) and 31 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 1,799 to 445 by its own count); `test_mode` and `test_se` buffered in the ECO (l5, the worst of l4 gone) | the ECO's repair reads the parasitics from before it; long nets into the SRAM pins and the read multiplexer |
+| `lclk` and `pclk` insertion, `lclk` skew | 3.915 ns, 1.083 ns; 3.531 ns | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at the fitted clock resistance (c0) | one clkbuf_16 drives 11 taps over 3.5 mm (0.724 pF, 1.13 ns to the far tap) behind a mux2_2 |
+| clock-pin slew at tt | 190.2 ps on 36 of 10,089 pins | `edp_rx:clocks` | clock nets on met3 and met4 (l4: from 249.0 ps on 87 pins); the tree at the fitted clock resistance (c0, estimated only) | a level-2 `lclk` net reaching registers on both sides of the packet SRAM; a third attempt has not been made |
+| Liberty of the hand-off | 6 `test_so` rise arcs in shift at ss, up to 15.0 ps against 10 | `handoff_checks` | views without driving cells and one corner a session; loads on the view's index points | not traced |
 
-| open item | best figure, run | attempts | limiting cause |
-|---|---|---|---|
-| setup and hold | met in func, l1; shift hold -0.011 ns, l1 | ECO with setup and hold repair (l1), ECO shift round (on l1's final database), ECO in l4 (stopped) | the ECO's reroute in l4's crowded band |
-| routing, DRC, LVS | 10 markers, 8 DRC markers, l1 | repair rounds (f1, l1), convergence rule (l1), late diodes (rp1), ECO antenna round (eco1) | nets rerouted in a crowded band find no room |
-| antennas | 4 nets, l4 | route-stage round (l1, l4), ECO round (eco1: 14 to 1) | the ECO did not run in l4 |
-| `lclk` insertion and skew | 3.924 ns, l1; skew 1.082 ns, l4 | taps on the spine (x2), repeater spacing (x3, x4, ts1500, ts2000), clock nets on met3 and met4 (l4) | extraction adds 0.66 ns to the estimate |
-| `pclk` insertion | 3.314 ns, l1 | channel driver (x2), repeater spacing (ts2000) | the same estimate gap |
-| clock-pin slew at tt | 196.1 ps, l4 | clock nets on met3 and met4 (l4) | not traced |
+The runs named above ran on these commits: trials x2 to x5 on the
+working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on 2cb9b20, l4
+on 10b371a with the flow of bdc3d13, c0, c1 and h1 on 72e6b7c (settings
+taken out again afterwards), and l5 on 8bd556d, recorded at a66d163.
 
-The runs named above ran on these commits: f1 on 80d5f7d, trials x2 to x5
-on the working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on
-2cb9b20, rp1 on 8dfd4a8 (on l1's routed database), eco1 on ce80689 (on
-l1's finished database), and l4 on 10b371a with the flow of bdc3d13.
-
-Continuous integration passes (run c13, commit 4dd7443, in a clean clone
-with an empty home). It took 2,139 s on an otherwise idle machine, over
-the 20 minutes aimed at; the sign-off checks beside the flow set that
-time.
+Continuous integration passes (run c15, commit a66d163, in a clean clone
+with an empty home beside l5's recording sign-off run, 1,824 s in all;
+later commits change records only).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
@@ -109,29 +109,30 @@ and are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| lane symbols per lane clock | 16 | 16.00 | bench workload, 7e1dc59 | met |
-| pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59 | met |
+| lane symbols per lane clock | 16 | 16.00 | bench workload, 7e1dc59; 16 in l5's record | met |
+| pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59; 2 in l5's record | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24; 10.38 derived | own test R1, 7e1dc59 | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, 7e1dc59 | met |
-| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l4, 10b371a (flow bdc3d13) | met |
-| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,777) | l4, 10b371a (flow bdc3d13) | 14% over, see `runs/size.rst` |
-| setup at ss, routed, extracted | slack >= 0 | -0.851 ns without post-route repair (lclk, `u_tracker.fraction[0]` to `fraction[11]`, 22 endpoints); +0.031 ns in l1 after its ECO | l4, 10b371a (flow bdc3d13); l1, 2cb9b20 | open |
-| hold at every corner, both modes | slack >= 0 | -0.092 ns at tt and -0.081 ns at ff without post-route repair (`u_parser.px_data[63]` to a scan input of `u_packets.s2_word[105]`); in l1 func at least +0.033 ns and shift -0.011 ns at tt | l4, 10b371a (flow bdc3d13); l1, 2cb9b20 | open |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.210 to 0.371 lanes, 0.441 pclk, 0.361 aclk, 1.082 lclk (own clock report, extracted at max) | l4, 10b371a (flow bdc3d13) | open (lclk) |
-| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.651 to 2.941 lanes, 3.494 aclk, 3.559 pclk, 3.955 lclk, derated (own clock report, extracted) | l4, 10b371a (flow bdc3d13) | open (lclk, pclk) |
-| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l4, 10b371a (flow bdc3d13) | met |
-| clock-pin slew at tt | 150 ps | 196.1 ps, 36 of 10,089 pins over | l4, 10b371a (flow bdc3d13) | open |
-| slew and capacitance | Liberty and SDC limits | 1,564 slew and 235 capacitance misses at ss without post-route repair, worst 7.552 ns (`test_mode` at a clock mux) and 435 fF; 422 and 29 in l1 after its ECO | l4, 10b371a (flow bdc3d13); l1, 2cb9b20 | open |
-| test_clk spread of domain means in shift | reported, no limit | 0.355 ns at ss on the final database (the own report holds it to 0.4 ns) | l4, 10b371a (flow bdc3d13) | met |
-| Gray bus delay and spread | 10 ns, 1.5 ns | 1.840 ns worst delay (line_write, ss), 0.980 ns worst spread (line_read, ss), no hold cells, both corners | l4, 10b371a (flow bdc3d13) | met |
-| static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l4, 10b371a (flow bdc3d13) | met |
-| global route overflow | none | 0, 4,635,392 um of wire | l4, 10b371a (flow bdc3d13) | met |
-| detailed routing | clean | 123 markers and 4 antenna nets after detailed routing; the repair and ECO reroutes were stopped as not converging | l4, 10b371a (flow bdc3d13) | open |
-| DRC | clean | 40 markers of the KLayout rules (34 m1.2, 4 m1.1, 1 m1.7, 1 m2.2), all at the routing markers; no npc.2 | l4, 10b371a (flow bdc3d13) | open |
-| LVS | clean | 9 shorts, all at the routing markers | l4, 10b371a (flow bdc3d13) | open |
-| antennas | clean | 4 nets, worst ratio 594.9 against 400 | l4, 10b371a (flow bdc3d13) | open |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20; passes in l4 | met |
-| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20; passes in l4 | met |
+| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l4's placement (10b371a, flow bdc3d13), taken by l5 | met |
+| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,779) | l4's placement, taken by l5 | 14% over, see `runs/size.rst` |
+| setup at ss, routed, extracted | slack >= 0 | -0.655 ns (lclk, `u_tracker.ratio_gap[0]` to `fraction[9]`, 14 endpoints, all in `u_tracker.fraction`) | l5, 8bd556d | open |
+| hold at every corner, both modes | slack >= 0 | met, worst +0.036 ns | l5, 8bd556d | met |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.216 to 0.385 lanes, 0.443 pclk, 0.369 aclk, 1.083 lclk (own clock report, extracted at max) | l5, 8bd556d | open (lclk) |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.628 to 2.931 lanes, 3.467 aclk, 3.531 pclk, 3.915 lclk, derated (own clock report, extracted) | l5, 8bd556d | open (lclk, pclk) |
+| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l5, 8bd556d | met |
+| clock-pin slew at tt | 150 ps | 190.2 ps, 36 of 10,089 pins over | l5, 8bd556d | open |
+| slew and capacitance | Liberty and SDC limits | 331 slew misses at ss, 107 at tt and 19 at ff, worst 3.591 ns; 31 capacitance misses at ss, worst 195.6 fF against 81.49 | l5, 8bd556d | open |
+| test_clk spread of domain means in shift | reported, no limit | 0.371 ns at ss on the final database (the own report holds it to 0.4 ns) | l5, 8bd556d | met |
+| Gray bus delay and spread | 10 ns, 1.5 ns | 1.745 ns worst delay and 0.974 ns worst spread (line_read, ss), no hold cells, both corners | l5, 8bd556d | met |
+| static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l5, 8bd556d | met |
+| global route overflow | none | 0, 4,635,392 um of wire | l4's global route, taken by l5 | met |
+| detailed routing | clean | 0 markers and 0 antenna nets after the ECO | l5, 8bd556d | met |
+| DRC | clean | no marker of the KLayout rules (density not checked) | l5, 8bd556d | met |
+| LVS | clean | clean, SRAMs as black boxes | l5, 8bd556d | met |
+| antennas | clean | no net over the ratio | l5, 8bd556d | met |
+| power at the workload | reported | 145.86 mW | l5, 8bd556d | reported |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20; passes in l5 | met |
+| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20; passes in l5 | met |
 
 The block is flat, so no flat-timing step across levels applies. The SDC
 sets no limit on clock-path slew, so no own clock-slew measurement is made.
@@ -159,8 +160,9 @@ sets rounds that reroute the nets at the router's last markers),
 `make finish`, `make extract` (parasitics for the ECO round),
 `make eco` (the last repair on the routed layout, a round in `func` and
 then a round for hold in `shift`, each with an antenna round after its
-router, which writes `build/flow/final.odb`; `ECO_REPAIR=0` leaves their
-repair out), `make gds`, `make views-handoff` (timing views,
+router and each started again in a fresh session where the router stops
+on a pin without an access point, which writes `build/flow/final.odb`;
+`ECO_REPAIR=0` leaves their repair out), `make gds`, `make views-handoff` (timing views,
 abstract, netlists and SDC under `build/handoff/`) and `make layout-picture`. Each saves its database
 under `build/flow/` and is redone when the content of its inputs changes.
 `build/` may be a link to a cache folder.
