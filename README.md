@@ -49,8 +49,8 @@ changed only for a listed reason, each a row of the design review
 an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
-sections. The netlist has 37,779 cells after scan replacement against
-36,354 at freeze, and the floorplan keeps the frozen outline, a die of
+sections. The netlist has 37,779 cells after scan replacement (run l4's
+floorplan, commit 10b371a, taken by l5) against 36,354 at freeze, and the floorplan keeps the frozen outline, a die of
 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 1,156.00 um.
 
@@ -71,7 +71,7 @@ there find every stage up to date; the recording sign-off run
 and the own checks ran again at that commit (`runs/closure.rst`, sections
 Run l5 and Sign-off of run l5; `runs/signoff.csv`).
 
-- Closed in l5: routing (0 markers), antennas, DRC (KLayout rules;
+- Closed in l5 (commit 8bd556d, recorded at a66d163): routing (0 markers), antennas, DRC (KLayout rules;
   density is not checked by the command), LVS, hold at every corner in
   both modes, port skew, `constrained` and `exceptions`, crossings,
   equivalence, the power grid and IR drop, power, parasitics, corners,
@@ -80,13 +80,13 @@ Run l5 and Sign-off of run l5; `runs/signoff.csv`).
   `test_clk` spread in shift, the Gray bus report, the scan shift
   simulation, the reset simulation and the hand-off LEF, netlist and SDC
   checks.
-- Open: setup at ss -0.655 ns on 14 endpoints of the tracker, clock-pin
+- Open in l5 (same run): setup at ss -0.655 ns on 14 endpoints of the tracker, clock-pin
   slew at tt 190.2 ps on 36 pins, 331 slew and 31 capacitance misses at
   ss, `lclk` insertion 3.915 ns with 1.083 ns of skew and `pclk`
   insertion 3.531 ns, and 6 of 408 Liberty arcs 10.2 to 15.0 ps from the
   timer.
 
-| open item | figure, run l5 | pending row | attempts (record in `runs/`) | limiting cause |
+| open item | figure, run l5 (8bd556d, recorded at a66d163) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
 | setup at ss | -0.655 ns, 14 endpoints, `u_tracker.ratio_gap[0]` to `fraction[9]` | `edp_rx:slack` | tracker redesign with short carry chains (row S10); timing-driven placement with repair (l1 to l5); the ECO's setup repair (l1 +0.031 ns, l5) | an 11.4 ns carry chain launched 0.55 ns late from the far end of the `lclk` spine; the ECO repairs on the parasitics from before it and does not repeat |
 | slew and capacitance | 331 slew (123 SRAM inputs at 0.1 ns, 95 diodes) and 31 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 1,799 to 445 by its own count); `test_mode` and `test_se` buffered in the ECO (l5, the worst of l4 gone) | the ECO's repair reads the parasitics from before it; long nets into the SRAM pins and the read multiplexer |
@@ -114,7 +114,7 @@ and are estimates.
 | BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24; 10.38 derived | own test R1, 7e1dc59 | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, 7e1dc59 | met |
 | starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l4's placement (10b371a, flow bdc3d13), taken by l5 | met |
-| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,779) | l4's placement, taken by l5 | 14% over, see `runs/size.rst` |
+| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,779) | l4's placement (10b371a, flow bdc3d13), taken by l5 | 14% over, see `runs/size.rst` |
 | setup at ss, routed, extracted | slack >= 0 | -0.655 ns (lclk, `u_tracker.ratio_gap[0]` to `fraction[9]`, 14 endpoints, all in `u_tracker.fraction`) | l5, 8bd556d | open |
 | hold at every corner, both modes | slack >= 0 | met, worst +0.036 ns | l5, 8bd556d | met |
 | skew at ss | 0.5 ns lanes, 0.8 ns others | 0.216 to 0.385 lanes, 0.443 pclk, 0.369 aclk, 1.083 lclk (own clock report, extracted at max) | l5, 8bd556d | open (lclk) |
@@ -125,7 +125,7 @@ and are estimates.
 | test_clk spread of domain means in shift | reported, no limit | 0.371 ns at ss on the final database (the own report holds it to 0.4 ns) | l5, 8bd556d | met |
 | Gray bus delay and spread | 10 ns, 1.5 ns | 1.745 ns worst delay and 0.974 ns worst spread (line_read, ss), no hold cells, both corners | l5, 8bd556d | met |
 | static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l5, 8bd556d | met |
-| global route overflow | none | 0, 4,635,392 um of wire | l4's global route, taken by l5 | met |
+| global route overflow | none | 0, 4,635,392 um of wire | l4's global route (10b371a, flow bdc3d13), taken by l5 | met |
 | detailed routing | clean | 0 markers and 0 antenna nets after the ECO | l5, 8bd556d | met |
 | DRC | clean | no marker of the KLayout rules (density not checked) | l5, 8bd556d | met |
 | LVS | clean | clean, SRAMs as black boxes | l5, 8bd556d | met |
