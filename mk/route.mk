@@ -5,7 +5,7 @@ HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= python3
 export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR ECO_REPAIR
 
-.PHONY: route-global route route-repair finish extract eco gds layout-picture
+.PHONY: route-global route route-repair finish extract eco-first eco gds layout-picture
 
 # global routing and antenna repair, judged on its overflow before detailed routing starts
 route-global: $(ROUTE_FROM)
@@ -34,15 +34,33 @@ extract: finish
 	  $(FLOW)/finish.odb.hash constraints/func.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) -- \
 	  bash -c 'for view in ss tt ff; do VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(FLOW)/extracted VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done'
 
-# the last repair on the routed layout, which writes the final database, DEF and netlists:
+# the first repair on the routed layout, on the parasitics of the finished layout:
 # a round in func, then a round for hold in shift on its database, each in a fresh session
 # again where the router stopped on pins without access points
-eco: extract
-	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/route_common.tcl flow/sessions.sh $(FLOW)/finish.odb.hash \
+eco-first: extract
+	@$(STAGE) eco-first $(FLOW)/eco_first.odb flow/common.tcl flow/eco.tcl flow/route_common.tcl flow/sessions.sh $(FLOW)/finish.odb.hash \
 	  $(FLOW)/extracted/edp_rx_ff.spef.hash $(SDC) constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
 	  bash -c "flow/sessions.sh $(FLOW)/eco_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
-	    ECO_MODE=shift flow/sessions.sh $(FLOW)/eco_shift_access_nets.txt -- $(OPENROAD) flow/eco.tcl"
+	    ECO_MODE=shift flow/sessions.sh $(FLOW)/eco_shift_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
+	    cp $(FLOW)/final.odb $(FLOW)/eco_first.odb"
+
+# The first round times its new buffers and resized cells on estimated wires, and in run
+# l5 it expected +0.064 ns of setup slack and ended at -0.655 ns. The second round runs the
+# same two rounds in a folder of its own, on the extracted parasitics of the first one's
+# layout, and writes the final database, DEF and netlists.
+ECO_AGAIN = $(FLOW)/eco_again
+
+eco: eco-first
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/views.tcl flow/route_common.tcl flow/sessions.sh \
+	  $(FLOW)/eco_first.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
+	  bash -c 'rm -rf $(ECO_AGAIN) && mkdir -p $(ECO_AGAIN) && cp $(FLOW)/eco_first.odb $(ECO_AGAIN)/finish.odb && \
+	    for view in ss tt ff; do FLOW_DIR=$(ECO_AGAIN) VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(ECO_AGAIN)/extracted \
+	      VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done && \
+	    FLOW_DIR=$(ECO_AGAIN) flow/sessions.sh $(ECO_AGAIN)/eco_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
+	    FLOW_DIR=$(ECO_AGAIN) ECO_MODE=shift flow/sessions.sh $(ECO_AGAIN)/eco_shift_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
+	    cp $(ECO_AGAIN)/final.odb $(ECO_AGAIN)/final.def $(ECO_AGAIN)/final.v $(ECO_AGAIN)/final_pg.v $(FLOW)/'
 
 gds: eco
 	@$(STAGE) gds $(FLOW)/final.gds flow/gds.py $(FLOW)/final.odb.hash $(VIEWS) -- \
