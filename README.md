@@ -158,11 +158,13 @@ The layout stages, one script each under `flow/`, are `make synth`,
 `make route-repair` (takes the detailed route as it stands; `REPAIR_ROUNDS=`
 sets rounds that reroute the nets at the router's last markers),
 `make finish`, `make extract` (parasitics for the ECO round),
-`make eco` (the last repair on the routed layout, a round in `func` and
+`make eco-first` (the first repair on the routed layout, a round in `func` and
 then a round for hold in `shift`, each with an antenna round after its
 router and each started again in a fresh session where the router stops
-on a pin without an access point, which writes `build/flow/final.odb`;
-`ECO_REPAIR=0` leaves their repair out), `make gds`, `make views-handoff` (timing views,
+on a pin without an access point), `make eco` (the same two rounds again
+on the extracted parasitics of the first repair's layout, in
+`build/flow/eco_again/`, which writes `build/flow/final.odb`;
+`ECO_REPAIR=0` leaves the repair of both out), `make gds`, `make views-handoff` (timing views,
 abstract, netlists and SDC under `build/handoff/`) and `make layout-picture`. Each saves its database
 under `build/flow/` and is redone when the content of its inputs changes.
 `build/` may be a link to a cache folder.
