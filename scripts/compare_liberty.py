@@ -104,8 +104,9 @@ with open(report_path, "w") as report:
         "hand-off SPEF of that corner and the committed SDC less drivers, port delays and\n"
         "uncertainty. Setup and hold are the period less the setup slack and the negated hold\n"
         "slack with the data at the clock edge. Clock to output is the arrival at the port,\n"
-        "loaded with a point of the views' load index. The views are written without the\n"
-        "SDC's derates, so the 'model' column, timed the same way, must agree within\n"
+        "loaded with a point of the views' load index less the view's output pin capacitance,\n"
+        "which a timer reading the view adds back. The views are written without the SDC's\n"
+        "derates, so the 'model' column, timed the same way, must agree within\n"
         f"{tolerance_ns * 1000:.0f} ps. The 'derated' column keeps the block's 5% derates and is reported.\n"
         "A view has one clock to output table, which the top reads for minimum paths too, so the\n"
         "minimum rows compare it with the block's earliest arrival.\n\n")

@@ -115,7 +115,7 @@ proc measure_output {clock port load} {
   return $rows
 }
 
-# load index points of the view either side of the SDC's load
+# load index points of the view either side of the SDC's load, and the output pin's capacitance
 set view $handoff/[expr {$mode eq "func" ? "edp_rx_$corner.lib" : "edp_rx_shift_$corner.lib"}]
 set channel [open $view]
 set liberty [read $channel]
@@ -127,6 +127,9 @@ proc bracket {port} {
   if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $::liberty -> points]} {
     error "liberty_arcs: no load index for $port in $::view"
   }
+  if {![regexp -start $start {capacitance\s*:\s*([0-9.]+)} $::liberty -> capacitance]} {
+    error "liberty_arcs: no capacitance for $port in $::view"
+  }
   set points [lmap point [split $points ","] {string trim $point}]
   set low [lindex $points 0]
   set high [lindex $points end]
@@ -137,13 +140,15 @@ proc bracket {port} {
       set high $point
     }
   }
-  return [list $low $high]
+  return [list $low $high $capacitance]
 }
 
 # with the block's derates, then without them as the views are written
 # Outputs are loaded with the two points of the view's load index either side of the SDC's
-# load, where its tables need no interpolation. A load set after the parasitics is timed
-# wrongly until they are read again.
+# load, where its tables need no interpolation. A timer reading the view adds the output
+# pin's capacitance (the block's own port net) to the load before the table lookup, so
+# each port takes the point less that capacitance. A load set after the parasitics is
+# timed wrongly until they are read again.
 set figures {}
 foreach condition {derated model} {
   if {$condition eq "model"} {
@@ -167,8 +172,13 @@ foreach condition {derated model} {
         continue
       }
       foreach port $ports {
-        dict set loads $port [lindex [bracket $port] $side]
-        set_load [dict get $loads $port] [get_ports $port]
+        lassign [bracket $port] low high capacitance
+        set point [expr {$side ? $high : $low}]
+        if {$point <= $capacitance} {
+          error "liberty_arcs: $port has $capacitance pF in $view, more than the load point $point pF"
+        }
+        dict set loads $port $point
+        set_load [expr {$point - $capacitance}] [get_ports $port]
       }
     }
     read_spef $spef
