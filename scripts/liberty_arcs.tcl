@@ -173,7 +173,7 @@ foreach condition {derated model} {
       }
       foreach port $ports {
         lassign [bracket $port] low high capacitance
-        set point [expr {$side ? $high : $low}]
+        set point [lindex [list $low $high] $side]
         if {$point <= $capacitance} {
           error "liberty_arcs: $port has $capacitance pF in $view, more than the load point $point pF"
         }
