@@ -703,6 +703,66 @@ group, placed with its sources, with a registered stage before the
 register block (an APB wait state), would bring 32 wires a group to the
 block instead of every bit; that is an RTL change and was not made.
 
+The Liberty check on run l5's hand-off
+--------------------------------------
+
+The six ``test_so`` rise arcs at ss that failed the hand-off Liberty
+check in l5 were a fault of the check, not of the views. Each view gives
+its output pins the capacitance of the block's own port net (0.0027 pF
+on ``test_so[0]``, whose net is 2.74 fF of wire), and a timer that reads
+the view adds it to the load on the net before it looks up the clock to
+output table. The table is built for that total: the arrival at the port
+without a load, plus the driver's delay at each index point less its
+delay at the pin capacitance. The check loaded the port in the block
+with the index point itself, so the block's driver saw the point plus
+the wire while the view was read at the point alone. The gap is the pin
+capacitance times the slope of the driver's table, largest for the rise
+of the ``buf_2`` driving ``test_so[0]`` at ss (5.3 ns/pF, 14.4 ps), and
+every clock to output arc showed it, 1.5 to 15.1 ps, the view always the
+faster.
+
+For ``test_so[0]`` at ss in shift, without derates and with 0.0183 pF
+set on the port, the timer gives ``_26791_`` (buf_2) 0.718 ns at an
+effective 0.0209 pF and the port 8.49931 ns; with no load the port is at
+8.37281 ns after 0.592 ns in the buffer. The view's table at 0.0183 pF
+holds 8.48434 ns, and the same view instantiated in a parent with
+propagated clocks and 0.0183 pF on its output reads the table at 0.0210
+pF and gives 8.49876 ns. The derates, the clock's slew at the port, the
+uncertainty and the parasitic reduction are not involved: with the pin
+capacitance counted, every clock to output arc agrees within 0.9 ps, and
+the fall arcs had the same gap at the slope of their own table (9.3 ps
+on ``test_so[0]``).
+
+The check now loads each output with the index point less the view's pin
+capacitance (commit 3b70822, first made in 9537f77), and the view's table
+is still read at its own index points. On l5's hand-off, with the same
+views, SPEF and database:
+
+==============  ========  ==========  ===================  ===================
+port            load, pF  view (ns)   timer before (ns)    timer after (ns)
+==============  ========  ==========  ===================  ===================
+``test_so[0]``  0.01830   8.48434     8.49931 (+15.0 ps)   8.48481 (+0.5 ps)
+``test_so[3]``  0.01830   7.81305     7.82353 (+10.5 ps)   7.81343 (+0.4 ps)
+``test_so[7]``  0.01830   7.93787     7.94811 (+10.2 ps)   7.93800 (+0.1 ps)
+``test_so[0]``  0.06076   8.71106     8.72616 (+15.1 ps)   8.71196 (+0.9 ps)
+``test_so[3]``  0.06076   8.03856     8.04912 (+10.6 ps)   8.03913 (+0.6 ps)
+``test_so[7]``  0.06076   8.16336     8.17370 (+10.3 ps)   8.16370 (+0.3 ps)
+==============  ========  ==========  ===================  ===================
+
+The check passes on all 408 arcs, every clock to output arc within -0.02
+to +0.90 ps of its view. What remains is the wire's resistance to the
+external load, which the view does not model (0.9 ps on ``test_so[0]``
+at 0.0608 pF). Its sessions ran one after another on one thread each, by
+hand rather than through ``scripts/check_liberty.sh`` (which runs three
+at once), and the slow view in place of the fast one still fails it on
+``func ff apb_pwrite setup rise``. The views were not written again, and
+no ``make`` target ran.
+
+A parent that keeps ``test_clk`` ideal reads the view's clock to output
+less its clock tree path (6.079 ns at ss in shift), because the view
+carries the block's clock insertion as ``max_clock_tree_path``. The
+parent must propagate the block's clocks.
+
 What failed or did not run
 --------------------------
 
@@ -724,9 +784,7 @@ What failed or did not run
   extracted result found -0.655 ns.
 - Trials c0, c1 and h1 ran from commit 72e6b7c, whose trial settings were
   taken out again (commit c621958); no trial reached detailed routing.
-- The clock-pin slew at tt and the six Liberty arcs have had fewer than
-  three attempts of their own, and the cause of the Liberty difference is
-  not traced.
+- The clock-pin slew at tt has had fewer than three attempts of its own.
 - Run l3 (commit d09469b, the flow of l2) was stopped in detailed routing
   once trial ae1 had shown the ``aclk`` tree under its limit, and run l4
   took its place from an empty build folder.
