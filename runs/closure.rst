@@ -734,7 +734,7 @@ the fall arcs had the same gap at the slope of their own table (9.3 ps
 on ``test_so[0]``).
 
 The check now loads each output with the index point less the view's pin
-capacitance (commit 3b70822, first made in 9537f77), and the view's table
+capacitance (commit 0b158ed, first made in 27e61a7), and the view's table
 is still read at its own index points. On l5's hand-off, with the same
 views, SPEF and database:
 

@@ -84,7 +84,7 @@ Run l5 and Sign-off of run l5; `runs/signoff.csv`).
   slew at tt 190.2 ps on 36 pins, 331 slew and 31 capacitance misses at
   ss, `lclk` insertion 3.915 ns with 1.083 ns of skew and `pclk`
   insertion 3.531 ns, and 6 of 408 Liberty arcs 10.2 to 15.0 ps from the
-  timer (a fault of the check, which passes at commit 3b70822).
+  timer (a fault of the check, which passes at commit 0b158ed).
 
 | open item | figure, run l5 (8bd556d, recorded at a66d163) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
@@ -92,7 +92,7 @@ Run l5 and Sign-off of run l5; `runs/signoff.csv`).
 | slew and capacitance | 331 slew (123 SRAM inputs at 0.1 ns, 95 diodes) and 31 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 1,799 to 445 by its own count); `test_mode` and `test_se` buffered in the ECO (l5, the worst of l4 gone) | the ECO's repair reads the parasitics from before it; long nets into the SRAM pins and the read multiplexer |
 | `lclk` and `pclk` insertion, `lclk` skew | 3.915 ns, 1.083 ns; 3.531 ns | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at the fitted clock resistance (c0) | one clkbuf_16 drives 11 taps over 3.5 mm (0.724 pF, 1.13 ns to the far tap) behind a mux2_2 |
 | clock-pin slew at tt | 190.2 ps on 36 of 10,089 pins | `edp_rx:clocks` | clock nets on met3 and met4 (l4: from 249.0 ps on 87 pins); the tree at the fitted clock resistance (c0, estimated only) | a level-2 `lclk` net reaching registers on both sides of the packet SRAM; a third attempt has not been made |
-| Liberty of the hand-off | 6 `test_so` rise arcs in shift at ss, up to 15.0 ps against 10 | `handoff_checks` | views without driving cells and one corner a session; loads on the view's index points; loads less the view's output pin capacitance (commit 3b70822: 408 arcs pass on l5's hand-off, worst 0.9 ps) | the check, not the view: it read the table 0.0027 pF below the load that a timer reads it at (`runs/closure.rst`, The Liberty check on run l5's hand-off) |
+| Liberty of the hand-off | 6 `test_so` rise arcs in shift at ss, up to 15.0 ps against 10 | `handoff_checks` | views without driving cells and one corner a session; loads on the view's index points; loads less the view's output pin capacitance (commit 0b158ed: 408 arcs pass on l5's hand-off, worst 0.9 ps) | the check, not the view: it read the table 0.0027 pF below the load that a timer reads it at (`runs/closure.rst`, The Liberty check on run l5's hand-off) |
 
 The runs named above ran on these commits: trials x2 to x5 on the
 working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on 2cb9b20, l4
