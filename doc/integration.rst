@@ -135,6 +135,12 @@ In run l5 the ``lclk`` tree misses its targets at ss (3.915 ns and 1.083
 ns of skew) and ``pclk`` its insertion target by 0.031 ns. The ``aclk``
 tree, local to the register block, and the lane trees meet theirs.
 
+The Liberty views carry each clock's insertion as ``max_clock_tree_path``
+and ``min_clock_tree_path``, which a timer adds to a clock to output arc only
+when the clock is propagated. The chip's timing must therefore propagate the
+block's clocks. With ``test_clk`` kept ideal, the view's ``test_so[0]`` comes
+out 6.079 ns early at ss in ``shift``.
+
 Port timing
 -----------
 
