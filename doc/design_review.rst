@@ -9,8 +9,8 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows L1 to L12 are faults of the layout and the flow that runs f1
-l1 and l4 and the trials between them showed. Every fix of a function fault is part of the block
+in them. Rows L1 to L16 are faults of the layout, the flow and the own checks
+that the runs from f1 to l6 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -210,10 +210,25 @@ specification and of Ports and Registers.
    * - L12
      - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns. Run l4's 1,846 extracted clock nets hold 287 mm of wire, 155 mm of it on met1 and met2, at 1.83 ohm/um on average (fitted per layer with the vias: 2.80, 2.44, 0.445 and 0.384 ohm/um on met1 to met4), against the model's 0.157 ohm/um. The east half of the ``lclk`` spine is one net of 3.5 mm with 11 taps (2,321 ohm, 0.693 pF extracted), and its far tap takes 1.14 ns against 0.61 ns estimated.
      - medium
-     - Open. With the clock resistance set to 1.0 ohm/um for trials (commit 72e6b7c) the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). The spine's load (one clkbuf_16 to 11 taps over 3.5 mm) and the mux2_2 at the root are what remain to change.
-     - Run l4, own clock report on its extracted and estimated final database; trials c0 and c1
+     - With the clock resistance set to 1.0 ohm/um for trials (commit 72e6b7c) the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). H-trees of clkbuf_16 repeaters (trials ht1 and ht2) made every tap 1.1 ns later. Read at 1.83 ohm/um, l4's tree shows its extracted ``lclk`` skew (1.093 against 1.082 ns) and c0's tree 0.696 ns, so after release 1.1 the wire model takes 1.83 ohm/um for clock nets; insertion stays limited by the mux2_2 at the root, the spine and three builder levels below each tap.
+     - Run l4, own clock report on its extracted and estimated final database; trials c0, c1, ht1 and ht2; run l9's tree stage (``lclk`` skew 0.307 ns estimated, not yet routed)
    * - L13
      - The register block's read multiplexer gathers every status bit of the link, the lanes and the pixel side at the block's west edge. In run l4 one 80 um tile there held 88 of its AOI gates, 249 antenna diodes and 237 nets from the west, with twice the global-route guides of its neighbours, and most of the routing markers. Holding the status handshakes' ``aclk`` registers in a widened register block (trial h1) moved the crowding west and raised the tiles with 200 or more met1 guides from 43 to 71.
      - low
      - The widening and the rule are not kept. Run l5 routes clean with the band as it is. A multiplexer per source group with a registered stage before the register block would bring 32 wires a group to it; that is an RTL change and was not made.
      - Trial h1; run l5
+   * - L14
+     - The ECO reads the extracted SPEF alone, so a net that its repair changes loses its parasitics and is timed on the wire load model, without its wire (``EST-0027``). A resize on the tracker's carry chain then seemed to gain 0.7 ns: the ``func`` round of run l5 expected +0.064 ns and sign-off found -0.655 ns, and the second round of run l6 expected +0.088 ns and sign-off found -0.411 ns. Its count of slew, load and fanout misses was optimistic in the same way (l5: 445 by its count).
+     - high
+     - After release 1.1, the ECO removes the fillers, opens the incremental global route and estimates every net on the fitted wire model before it reads the SPEF over them, so that a changed net is estimated again from its placement (an estimate after an edit leaves the estimator inconsistent, ``EST-0104``).
+     - Run l7 (the first round on l5's finished layout): no ``EST-0027``, and the round's own count of misses fell to 230 from l5's 445 with the same repair; the sign-off figures of a routed run with the fix are not yet taken
+   * - L15
+     - The hand-off Liberty check failed six ``test_so`` rise arcs in shift at ss by 10.2 to 15.0 ps in runs l1 to l5. The check loaded the port in the block with the view's index point, while a timer reading the view adds the view's output pin capacitance (the port net's own 2.74 fF) to the load before it reads the table, so the block's driver saw 2.74 fF more than the table was read at.
+     - medium
+     - The check loads each output with the index point less the view's pin capacitance (``scripts/liberty_arcs.tcl``). The views were right: one placed in a parent with propagated clocks gives 8.49876 ns against the block's 8.49931 ns. The integration notes say that the chip must propagate the block's clocks, since the views carry the insertion as clock tree paths.
+     - Run l5's hand-off: 408 of 408 arcs within 0.9 ps; run l6's hand-off checks pass; the slow view in place of the fast one still fails the check
+   * - L16
+     - The 36 clock pins over 150 ps at tt in runs l5 and l6 sat on four leaves of the tree builder that the long-leaf step skipped: it split only leaves of four or more loads whose pins were all ``CLK``, and these were a leaf of three registers across the packet SRAM (460 um) and three lane leaves that each held a scan lockup latch (250 to 300 um).
+     - medium
+     - After release 1.1, the step counts the lockup latches' ``GATE_N`` pins as registers, takes leaves of two loads or more and walks the leaves again until none is split.
+     - Trials ll1 and ll2 on l4's scan database: clock pins over 0.25 ns at 1.83 ohm/um from 38 to 0, ``lclk`` insertion and skew unchanged; run l9 (not yet routed)

@@ -8,8 +8,8 @@ edge. The block has no partitions, so its timing views are complete at its
 boundary. Its function, ports and registers are specified in Ports and
 Registers, and its structure in the block specification.
 
-The figures below were measured on the final database of run l5 (commit
-8bd556d, after the ECO's repair) where a table names l5, and of run f1
+The figures below were measured on the final database of run l6 (commit
+12d4a8e, after the ECO's two rounds) where a table names l6, and of run f1
 (commit 80d5f7d) where it names f1. The layout will change in later runs, and each table that holds
 measured figures names its run, so that it can be replaced as a whole.
 Figures on SRAM paths rest on the kit's typical-only SRAM views and are
@@ -55,13 +55,13 @@ the SRAMs and land on their met4 rings.
 item                            value
 ==============================  ===============================================================
 supplies                        ``vccd1`` (1.8 V) and ``vssd1``
-static IR drop, run l5          1.74% on ``vccd1`` and 1.48% on ``vssd1`` against 3% per rail,
+static IR drop, run l6          1.74% on ``vccd1`` and 1.48% on ``vssd1`` against 3% per rail,
                                 with ideal supplies at the met5 pins and 8 mW for each SRAM
-power at the workload, run l5   145.86 mW
+power at the workload, run l6   145.87 mW
 ==============================  ===============================================================
 
 The drop in the chip's own grid up to the block's met5 pins adds to the
-block's drop, so with the figures of run l5 the chip's grid may drop at most
+block's drop, so with the figures of run l6 the chip's grid may drop at most
 1.26% on ``vccd1`` and 1.52% on ``vssd1`` up to those pins.
 
 Keep-outs and routing over the block
@@ -114,25 +114,25 @@ clock                   period (ns)  source                       uncertainty (n
 
 The insertion delay below is the latest arrival at a register clock pin, and
 the skew the spread of those arrivals, with the SDC's 5% derate and the
-hand-off parasitics of run l5. SRAM clock pins are not counted. The figures
+hand-off parasitics of run l6. SRAM clock pins are not counted. The figures
 come from ``scripts/boundary_timing.tcl`` run at one corner a session, and
 at ss they equal the project's clock report. The specification's targets are 3.0 ns and 0.5 ns on the lane
 clocks and 3.5 ns and 0.8 ns on the others, measured at ss.
 
 ==========  ===================  ===================  ===================
-run l5      ss insertion, skew   tt insertion, skew   ff insertion, skew
+run l6      ss insertion, skew   tt insertion, skew   ff insertion, skew
 ==========  ===================  ===================  ===================
 ``rclk0``   2.628, 0.334         1.427, 0.199         0.919, 0.126
 ``rclk1``   2.725, 0.262         1.476, 0.153         0.946, 0.089
-``rclk2``   2.854, 0.216         1.534, 0.125         0.982, 0.079
-``rclk3``   2.931, 0.385         1.556, 0.215         0.991, 0.137
-``lclk``    3.915, 1.083         2.155, 0.613         1.375, 0.370
-``aclk``    3.467, 0.369         1.900, 0.210         1.208, 0.136
-``pclk``    3.531, 0.443         1.939, 0.272         1.241, 0.152
+``rclk2``   2.852, 0.216         1.533, 0.125         0.983, 0.080
+``rclk3``   2.931, 0.386         1.557, 0.215         0.991, 0.138
+``lclk``    3.914, 1.084         2.155, 0.613         1.375, 0.370
+``aclk``    3.467, 0.370         1.900, 0.210         1.208, 0.136
+``pclk``    3.530, 0.442         1.939, 0.272         1.240, 0.152
 ==========  ===================  ===================  ===================
 
-In run l5 the ``lclk`` tree misses its targets at ss (3.915 ns and 1.083
-ns of skew) and ``pclk`` its insertion target by 0.031 ns. The ``aclk``
+In run l6 the ``lclk`` tree misses its targets at ss (3.914 ns and 1.084
+ns of skew) and ``pclk`` its insertion target by 0.030 ns. The ``aclk``
 tree, local to the register block, and the lane trees meet theirs.
 
 The Liberty views carry each clock's insertion as ``max_clock_tree_path``
@@ -153,24 +153,24 @@ output drives 30 fF.
 The slack is the worst over the interface's ports with the budget as input
 or output delay. Setup is the worst case at ss and hold at ff, from
 ``scripts/boundary_timing.tcl`` on the database and hand-off parasitics of
-run l5. Reset ports are bounded to 10 ns and carry no hold check.
+run l6. Reset ports are bounded to 10 ns and carry no hold check.
 
 ======================  ============  ==========================  ===================  ===================
-run l5                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
+run l6                  clock         budget (ns)                 setup at ss (ns)     hold at ff (ns)
 ======================  ============  ==========================  ===================  ===================
 lane 0 data             ``rclk0``     input 0.8 min, 6.0 max      +7.151               +0.709
 lane 1 data             ``rclk1``     input 0.8 min, 6.0 max      +7.328               +0.641
-lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.438               +0.586
+lane 2 data             ``rclk2``     input 0.8 min, 6.0 max      +7.440               +0.586
 lane 3 data             ``rclk3``     input 0.8 min, 6.0 max      +7.309               +0.672
-APB inputs              ``aclk``      input 0 min, 9.0 max        +0.579               +0.312
-APB outputs             ``aclk``      output 0 min, 9.0 max       +7.157               +0.438
-pixel output            ``pclk``      output 0 min, 5.9 max       +4.682               +0.348
-``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +1.309               +0.865
+APB inputs              ``aclk``      input 0 min, 9.0 max        +0.579               +0.313
+APB outputs             ``aclk``      output 0 min, 9.0 max       +7.154               +0.438
+pixel output            ``pclk``      output 0 min, 5.9 max       +4.681               +0.349
+``pll_*`` and ``irq``   ``lclk``      output 0 min, 6.2 max       +1.307               +0.866
 resets                  own clock     10 ns to every domain       +4.782
 ======================  ============  ==========================  ===================  ===================
 
-Every interface meets its budget in run l5 by this script's measure, the
-APB inputs with 0.579 ns and the ``pll_*`` outputs with 1.309 ns to spare
+Every interface meets its budget in run l6 by this script's measure, the
+APB inputs with 0.579 ns and the ``pll_*`` outputs with 1.307 ns to spare
 at ss, and sign-off's own port checks pass on the same layout.
 
 Mean clock arrival
@@ -178,18 +178,18 @@ Mean clock arrival
 
 The budgets above count from these arrivals, which the chip must add to its
 own clock latency when it times the paths to and from the block. They are
-the mean arrivals at the registers in run l5, from the same script.
+the mean arrivals at the registers in run l6, from the same script.
 
 ==========  ==========  ==========  ==========
-run l5      ss (ns)     tt (ns)     ff (ns)
+run l6      ss (ns)     tt (ns)     ff (ns)
 ==========  ==========  ==========  ==========
 ``rclk0``   2.455       1.322       0.854
 ``rclk1``   2.617       1.413       0.905
-``rclk2``   2.754       1.478       0.945
-``rclk3``   2.743       1.456       0.929
-``lclk``    3.508       1.913       1.226
+``rclk2``   2.752       1.477       0.944
+``rclk3``   2.744       1.456       0.929
+``lclk``    3.507       1.913       1.225
 ``aclk``    3.254       1.783       1.134
-``pclk``    3.278       1.792       1.155
+``pclk``    3.277       1.792       1.155
 ==========  ==========  ==========  ==========
 
 Resets

@@ -21,7 +21,7 @@ packet SRAM.
 
 ![Routed layout](doc/images/layout.png)
 
-The final layout of run l5 (commit 8bd556d, release 1.0), drawn from its
+The final layout of run l6 (commit 12d4a8e, release 1.1), drawn from its
 GDS by `scripts/layout_picture.py` (`make layout-picture`): met1 to met4
 signal wiring with the met4 and met5 power straps. Worst paths per clock,
 mode and corner of that run are in `doc/reports/worst_paths.txt`, and the
@@ -29,18 +29,17 @@ hand-off checks in `doc/reports/handoff_checks.txt`.
 
 ## Status
 
-**Release 1.0** is the layout of run l5, recorded by the sign-off run at
-commit a66d163. It is **not signed off**: the `signoff` command ends
+**Release 1.1** is the layout of run l6, recorded by the sign-off run at
+commit b25311a. It is **not signed off**: the `signoff` command ends
 
     SIGNOFF OPEN edp_rx (not signed off): 26 passed; open: slack, clocks,
     electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 and three of its checks stay open on their pending rows (setup slack,
-clock-pin slew, slew and capacitance), with two of the project's own
-scripts failing (the clock report and the Liberty check of the hand-off).
-What is open, with its figure, its row in `signoff/pending` and the
-attempts made, is listed below; the integrator should read it before
-using the views.
+clock-pin slew, slew and capacitance), with one of the project's own
+scripts failing (the clock report). What is open, with its figure, its
+row in `signoff/pending` and the attempts made, is listed below; the
+integrator should read it before using the views.
 
 The RTL was frozen at the content of commit 7e1dc59. Since then it has
 changed only for a listed reason, each a row of the design review
@@ -50,54 +49,53 @@ an MSA whose three copies of Mvid disagree is dropped and counted in
 `MSA_ERRORS`, and the M/N tracker pulls `pclk` in from 1% within 2.0 ms
 with short carry chains, after an independent review of its plan
 sections. The netlist has 37,779 cells after scan replacement (run l4's
-floorplan, commit 10b371a, taken by l5) against 36,354 at freeze, and the floorplan keeps the frozen outline, a die of
+floorplan, commit 10b371a, taken by l5 and l6) against 36,354 at freeze, and the floorplan keeps the frozen outline, a die of
 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 1,156.00 um.
 
-Run l5 is `make signoff` in a clean clone of commit 8bd556d, with its
-build folder started from a copy of run l4's: every stage up to detailed
-routing was taken by the digests of its inputs (the route stage's digest
-file, removed from l4's folder, was written again from the same inputs by
-hand), and the finishing, extraction, ECO, GDS and hand-off stages ran.
-Its ECO ran in fresh sessions after the router stopped on pins without
-access points, which in l4 had made the same round restart from 40,031
-markers; it repaired setup, hold and design rules in `func`, hold in
-`shift`, and ended with no routing marker and no antenna net. The make
-was stopped after the GDS, and the hand-off, the own checks and the
-sign-off runs ran beside each other by hand from the same build. The flow
-files of commit a66d163 are those of 8bd556d (the trial settings that
-came between were taken out again), and `make gds` and `make handoff`
-there find every stage up to date; the recording sign-off run
-and the own checks ran again at that commit (`runs/closure.rst`, sections
-Run l5 and Sign-off of run l5; `runs/signoff.csv`).
+Run l6 is `make gds` in a clone of commit 12d4a8e, which runs the ECO
+twice: the second round repeats the first one's `func` and `shift` rounds
+on the extracted parasitics of its layout. Its build folder was a copy of
+run l5's, with l5's final database copied to the first round's name, so
+every stage up to the first round was taken by the digests of its inputs
+(l5 in turn took l4's databases up to detailed routing). The recording
+sign-off run and the own checks ran at b25311a, whose flow files equal
+12d4a8e's, and the hand-off checks again at e71a017 with the corrected
+Liberty check (`runs/closure.rst`, sections Run l6 and Sign-off of run
+l6; `runs/signoff.csv`).
 
-- Closed in l5 (commit 8bd556d, recorded at a66d163): routing (0 markers), antennas, DRC (KLayout rules;
-  density is not checked by the command), LVS, hold at every corner in
-  both modes, port skew, `constrained` and `exceptions`, crossings,
-  equivalence, the power grid and IR drop, power, parasitics, corners,
-  structure, RTL and gate-level simulation, bench, coverage and mutants;
-  in the own checks the lane trees, the `aclk` tree, `pclk` skew, the
-  `test_clk` spread in shift, the Gray bus report, the scan shift
-  simulation, the reset simulation and the hand-off LEF, netlist and SDC
-  checks.
-- Open in l5 (same run): setup at ss -0.655 ns on 14 endpoints of the tracker, clock-pin
-  slew at tt 190.2 ps on 36 pins, 331 slew and 31 capacitance misses at
-  ss, `lclk` insertion 3.915 ns with 1.083 ns of skew and `pclk`
-  insertion 3.531 ns, and 6 of 408 Liberty arcs 10.2 to 15.0 ps from the
-  timer (a fault of the check, which passes at commit 0b158ed).
+- Closed in l6 (commit 12d4a8e, recorded at b25311a): routing (0 markers),
+  antennas, DRC (KLayout rules; density is not checked by the command),
+  LVS, hold at every corner in both modes, port skew, `constrained` and
+  `exceptions`, crossings, equivalence, the power grid and IR drop, power,
+  parasitics, corners, structure, RTL and gate-level simulation, bench,
+  coverage and mutants; in the own checks the lane trees, the `aclk`
+  tree, `pclk` skew, the `test_clk` spread in shift, the Gray bus report,
+  the scan shift simulation, the reset simulation and all four hand-off
+  checks (LEF, Liberty, netlist and SDC).
+- Open in l6 (same run): setup at ss -0.411 ns on 8 endpoints of the
+  tracker, clock-pin slew at tt 189.4 ps on 36 pins, 297 slew and 30
+  capacitance misses at ss, `lclk` insertion 3.914 ns with 1.084 ns of
+  skew and `pclk` insertion 3.530 ns.
 
-| open item | figure, run l5 (8bd556d, recorded at a66d163) | pending row | attempts (record in `runs/`) | limiting cause |
+| open item | figure, run l6 (12d4a8e, recorded at b25311a) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
-| setup at ss | -0.655 ns, 14 endpoints, `u_tracker.ratio_gap[0]` to `fraction[9]` | `edp_rx:slack` | tracker redesign with short carry chains (row S10); timing-driven placement with repair (l1 to l5); the ECO's setup repair (l1 +0.031 ns, l5) | an 11.4 ns carry chain launched 0.55 ns late from the far end of the `lclk` spine; the ECO repairs on the parasitics from before it and does not repeat |
-| slew and capacitance | 331 slew (123 SRAM inputs at 0.1 ns, 95 diodes) and 31 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 1,799 to 445 by its own count); `test_mode` and `test_se` buffered in the ECO (l5, the worst of l4 gone) | the ECO's repair reads the parasitics from before it; long nets into the SRAM pins and the read multiplexer |
-| `lclk` and `pclk` insertion, `lclk` skew | 3.915 ns, 1.083 ns; 3.531 ns | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at the fitted clock resistance (c0) | one clkbuf_16 drives 11 taps over 3.5 mm (0.724 pF, 1.13 ns to the far tap) behind a mux2_2 |
-| clock-pin slew at tt | 190.2 ps on 36 of 10,089 pins | `edp_rx:clocks` | clock nets on met3 and met4 (l4: from 249.0 ps on 87 pins); the tree at the fitted clock resistance (c0, estimated only) | a level-2 `lclk` net reaching registers on both sides of the packet SRAM; a third attempt has not been made |
-| Liberty of the hand-off | 6 `test_so` rise arcs in shift at ss, up to 15.0 ps against 10 | `handoff_checks` | views without driving cells and one corner a session; loads on the view's index points; loads less the view's output pin capacitance (commit 0b158ed: 408 arcs pass on l5's hand-off, worst 0.9 ps) | the check, not the view: it read the table 0.0027 pF below the load that a timer reads it at (`runs/closure.rst`, The Liberty check on run l5's hand-off) |
+| setup at ss | -0.411 ns, 8 endpoints, `u_tracker.fraction[0]` to `fraction[11]` | `edp_rx:slack` | tracker redesign with short carry chains (row S10); timing-driven placement with repair (l1 to l5); the ECO's setup repair (l1, l5: -0.655 ns); a second ECO round on extracted parasitics (l6); the ECO with changed nets estimated (l7, after the release: -0.198 ns, routing not clean) | a carry chain launched late from the far end of the `lclk` spine; both ECO rounds of l6 timed changed nets on the wire load model (row L14) |
+| slew and capacitance | 297 slew (123 SRAM inputs at 0.1 ns, 68 diodes) and 30 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 331); `test_mode` and `test_se` buffered in the ECO (l5); a second ECO round (l6: 297) | the ECO's repair timed its new nets without their wire (row L14); long nets into the SRAM pins and the read multiplexer |
+| `lclk` and `pclk` insertion, `lclk` skew | 3.914 ns, 1.084 ns; 3.530 ns | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at 1.0 ohm/um (c0); H-trees (ht1, ht2); the tree at 1.83 ohm/um (l9's tree stage, not yet routed) | skew: the tree balanced at 0.157 ohm/um against the layout's 1.83; insertion: the mux2_2 (0.41 ns), the spine and three builder levels below each tap (1.5 ns) |
+| clock-pin slew at tt | 189.4 ps on 36 of 10,089 pins | `edp_rx:clocks` | clock nets on met3 and met4 (l4: from 249.0 ps on 87 pins); the tree at the fitted clock resistance (c0); long leaves split again with lockup latches and small leaves counted (ll1, ll2: none of the 36 left on estimate; in l9, not yet routed) | four builder leaves that the long-leaf step skipped (row L16) |
+
+The six `test_so` Liberty arcs that failed the hand-off check in runs l1
+to l5 were a fault of the check, which loaded the port without the view's
+output pin capacitance (row L15, corrected in commit 0b158ed); on l6's
+hand-off all 408 arcs agree within 1 ps.
 
 The runs named above ran on these commits: trials x2 to x5 on the
 working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on 2cb9b20, l4
 on 10b371a with the flow of bdc3d13, c0, c1 and h1 on 72e6b7c (settings
-taken out again afterwards), and l5 on 8bd556d, recorded at a66d163.
+taken out again afterwards), l5 on 8bd556d, recorded at a66d163, l6 on
+12d4a8e, recorded at b25311a, and the trials ht1, ht2, ll1 and ll2 on branch
+commits of 12d4a8e (the tree stage only, from l4's scan database).
 
 Continuous integration passes (run c15, commit a66d163, in a clean clone
 with an empty home beside l5's recording sign-off run, 1,824 s in all;
@@ -109,30 +107,30 @@ and are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| lane symbols per lane clock | 16 | 16.00 | bench workload, 7e1dc59; 16 in l5's record | met |
-| pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59; 2 in l5's record | met |
+| lane symbols per lane clock | 16 | 16.00 | bench workload, 7e1dc59; 16 in l6's record | met |
+| pixels per pclk | 2 | 2.00 | bench workload, 7e1dc59; 2 in l6's record | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.00 lclk worst of 202 sampled phases, depths 8, 16, 24; 10.38 derived | own test R1, 7e1dc59 | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, 7e1dc59 | met |
-| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l4's placement (10b371a, flow bdc3d13), taken by l5 | met |
-| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,779) | l4's placement (10b371a, flow bdc3d13), taken by l5 | 14% over, see `runs/size.rst` |
-| setup at ss, routed, extracted | slack >= 0 | -0.655 ns (lclk, `u_tracker.ratio_gap[0]` to `fraction[9]`, 14 endpoints, all in `u_tracker.fraction`) | l5, 8bd556d | open |
-| hold at every corner, both modes | slack >= 0 | met, worst +0.036 ns | l5, 8bd556d | met |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.216 to 0.385 lanes, 0.443 pclk, 0.369 aclk, 1.083 lclk (own clock report, extracted at max) | l5, 8bd556d | open (lclk) |
-| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.628 to 2.931 lanes, 3.467 aclk, 3.531 pclk, 3.915 lclk, derated (own clock report, extracted) | l5, 8bd556d | open (lclk, pclk) |
-| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l5, 8bd556d | met |
-| clock-pin slew at tt | 150 ps | 190.2 ps, 36 of 10,089 pins over | l5, 8bd556d | open |
-| slew and capacitance | Liberty and SDC limits | 331 slew misses at ss, 107 at tt and 19 at ff, worst 3.591 ns; 31 capacitance misses at ss, worst 195.6 fF against 81.49 | l5, 8bd556d | open |
-| test_clk spread of domain means in shift | reported, no limit | 0.371 ns at ss on the final database (the own report holds it to 0.4 ns) | l5, 8bd556d | met |
-| Gray bus delay and spread | 10 ns, 1.5 ns | 1.745 ns worst delay and 0.974 ns worst spread (line_read, ss), no hold cells, both corners | l5, 8bd556d | met |
-| static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l5, 8bd556d | met |
-| global route overflow | none | 0, 4,635,392 um of wire | l4's global route (10b371a, flow bdc3d13), taken by l5 | met |
-| detailed routing | clean | 0 markers and 0 antenna nets after the ECO | l5, 8bd556d | met |
-| DRC | clean | no marker of the KLayout rules (density not checked) | l5, 8bd556d | met |
-| LVS | clean | clean, SRAMs as black boxes | l5, 8bd556d | met |
-| antennas | clean | no net over the ratio | l5, 8bd556d | met |
-| power at the workload | reported | 145.86 mW | l5, 8bd556d | reported |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20; passes in l5 | met |
-| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20; passes in l5 | met |
+| starting utilization | 45% | 44.2% at the floorplan in the frozen outline, 46.0% placed | l4's placement (10b371a, flow bdc3d13), taken by l5 and l6 | met |
+| placed cells | about 36,000 | 40,867 placed, taps aside (synthesis 37,779) | l4's placement (10b371a, flow bdc3d13), taken by l5 and l6 | 14% over, see `runs/size.rst` |
+| setup at ss, routed, extracted | slack >= 0 | -0.411 ns (lclk, `u_tracker.fraction[0]` to `fraction[11]`, 8 endpoints, all in `u_tracker.fraction`) | l6, 12d4a8e | open |
+| hold at every corner, both modes | slack >= 0 | met, worst +0.036 ns | l6, 12d4a8e | met |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.216 to 0.386 lanes, 0.442 pclk, 0.370 aclk, 1.084 lclk (own clock report, extracted at max) | l6, 12d4a8e | open (lclk) |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.628 to 2.931 lanes, 3.467 aclk, 3.530 pclk, 3.914 lclk, derated (own clock report, extracted) | l6, 12d4a8e | open (lclk, pclk) |
+| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l6, 12d4a8e | met |
+| clock-pin slew at tt | 150 ps | 189.4 ps, 36 of 10,089 pins over | l6, 12d4a8e | open |
+| slew and capacitance | Liberty and SDC limits | 297 slew misses at ss, 103 at tt and 26 at ff, worst 2.63 ns; 30 capacitance misses at ss, worst 269.4 fF against 163 | l6, 12d4a8e | open |
+| test_clk spread of domain means in shift | reported, no limit | 0.380 ns at ss on the final database (the own report holds it to 0.4 ns) | l6, 12d4a8e | met |
+| Gray bus delay and spread | 10 ns, 1.5 ns | 1.745 ns worst delay and 0.974 ns worst spread (line_read, ss), no hold cells, both corners | l6, 12d4a8e | met |
+| static IR drop | 3% per rail | 1.74% on vccd1 and 1.48% on vssd1 | l6, 12d4a8e | met |
+| global route overflow | none | 0, 4,635,392 um of wire | l4's global route (10b371a, flow bdc3d13), taken by l5 and l6 | met |
+| detailed routing | clean | 0 markers and 0 antenna nets after the ECO's second round | l6, 12d4a8e | met |
+| DRC | clean | no marker of the KLayout rules (density not checked) | l6, 12d4a8e | met |
+| LVS | clean | clean, SRAMs as black boxes | l6, 12d4a8e | met |
+| antennas | clean | no net over the ratio | l6, 12d4a8e | met |
+| power at the workload | reported | 145.87 mW | l6, 12d4a8e | reported |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l1, 2cb9b20; passes in l6 | met |
+| coverage | 90% of lines and branches | 99.24% of lines, 98.49% of branches | l1, 2cb9b20; passes in l6 | met |
 
 The block is flat, so no flat-timing step across levels applies. The SDC
 sets no limit on clock-path slew, so no own clock-slew measurement is made.
