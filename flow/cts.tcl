@@ -294,57 +294,67 @@ foreach pair $sram_pins {
 # long leaves
 # A few leaves of the builder gather registers from more than 200 um apart, and
 # their far pins then see a slow clock edge. Such a leaf buffer is cloned from the
-# same parent net, and the clone takes the registers on the far side.
+# same parent net, and the clone takes the registers on the far side. A scan lockup
+# latch counts as a register, and a leaf of two or three registers is split too: in
+# run l5 the clock pins over 150 ps at tt were on a leaf of three registers across the
+# packet SRAM and on three lane leaves that each held a lockup latch.
 set clones 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+# A half can still span too far, so the leaves are walked again until none is split.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set before $clones
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
-  }
-  if {[llength $loads] < 4 || [lsearch -exact -not [lmap iterm $loads {[$iterm getMTerm] getName}] CLK] >= 0} {
-    continue
-  }
-  set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
-  set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= 200.0} {
-    continue
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set middle [median [lmap iterm $loads {lindex [centre $iterm] $axis}]]
-  set origin [lindex [centre $driver] $axis]
-  set far {}
-  foreach iterm $loads {
-    set coordinate [lindex [centre $iterm] $axis]
-    if {($coordinate >= $middle) == ($origin < $middle)} {
-      lappend far $iterm
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    if {[llength $loads] < 2 || [lsearch -not -regexp [lmap iterm $loads {[$iterm getMTerm] getName}] {^(CLK|GATE|GATE_N)$}] >= 0} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 200.0} {
+      continue
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set middle [median [lmap iterm $loads {lindex [centre $iterm] $axis}]]
+    set origin [lindex [centre $driver] $axis]
+    set far {}
+    foreach iterm $loads {
+      set coordinate [lindex [centre $iterm] $axis]
+      if {($coordinate >= $middle) == ($origin < $middle)} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set clone [odb::dbInst_create $block [$leaf getMaster] clock_leaf_clone_[incr clones]]
+    set x [median [lmap iterm $far {lindex [centre $iterm] 0}]]
+    set y [median [lmap iterm $far {lindex [centre $iterm] 1}]]
+    $clone setLocation [dbu $x] [dbu $y]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+    set far_net [odb::dbNet_create $block clock_leaf_clone_${clones}_out]
+    $far_net setSigType CLOCK
+    [$clone findITerm X] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    puts [format "cts: %s spans %.0f um, %d of its %d registers move to clock_leaf_clone_%d" \
+      [$net getName] $span [llength $far] [llength $loads] $clones]
   }
-  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
-    continue
+  if {$clones == $before} {
+    break
   }
-  set leaf [$driver getInst]
-  set clone [odb::dbInst_create $block [$leaf getMaster] clock_leaf_clone_[incr clones]]
-  set x [median [lmap iterm $far {lindex [centre $iterm] 0}]]
-  set y [median [lmap iterm $far {lindex [centre $iterm] 1}]]
-  $clone setLocation [dbu $x] [dbu $y]
-  $clone setPlacementStatus PLACED
-  [$clone findITerm A] connect [[$leaf findITerm A] getNet]
-  set far_net [odb::dbNet_create $block clock_leaf_clone_${clones}_out]
-  $far_net setSigType CLOCK
-  [$clone findITerm X] connect $far_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  puts [format "cts: %s spans %.0f um, %d of its %d registers move to clock_leaf_clone_%d" \
-    [$net getName] $span [llength $far] [llength $loads] $clones]
 }
 
 # branch balance
