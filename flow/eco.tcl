@@ -29,6 +29,16 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # extracted parasitics
+# Estimates on the fitted wire model go in first and the SPEF over them, so that a net
+# the repair changes is estimated again from its placement. Without an estimate the
+# repair timed a changed net on the wire load model (EST-0027), without its wire: in run
+# l5 it expected +0.064 ns of setup slack and the layout ended at -0.655 ns. The fillers
+# are removed and the incremental global route opened before the estimate, since an edit
+# after it leaves the estimator's state inconsistent (EST-0104).
+remove_fillers
+global_route -start_incremental
+wire_model
+estimate_parasitics -placement
 set parasitics [env_or ECO_SPEF_DIR $out/extracted]
 foreach corner {ss tt ff} {
   set spef $parasitics/edp_rx_$corner.spef
@@ -62,8 +72,6 @@ foreach net [$block getNets] {
 
 # repair
 # ECO_REPAIR=0 leaves the repair out and writes the finished layout as the final one.
-remove_fillers
-global_route -start_incremental
 if {[env_or ECO_REPAIR 1] && $mode eq "func"} {
   # test_mode and test_se are constants in func, so neither buffer_ports nor repair_design
   # buffered them, and in run l4 test_mode reached the clock multiplexers' select pins at
