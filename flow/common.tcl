@@ -205,13 +205,17 @@ proc unconnected_supplies {} {
 # half of what extraction gives on this block's routing. The capacitance per micron here is
 # the total wire capacitance of the extracted final database of run f1 over its routed
 # length (672.6, 629.9 and 558.5 pF on 3.562 m at the max, typical and min corners; fit by
-# scripts/wire_lengths.tcl and scripts/fit_wire_rc.py). Resistance is the LEF's sheet
-# resistance over the minimum width: met2 for signal nets, met3 for clock nets.
+# scripts/wire_lengths.tcl and scripts/fit_wire_rc.py). Signal resistance is the LEF's
+# sheet resistance of met2 over its minimum width. Clock resistance is the mean of run l4's
+# 1,846 extracted clock nets with their vias (1.83 ohm/um, 155 of their 287 mm on met1 and
+# met2), not met3's sheet value (0.157 ohm/um): at met3's value the tree was balanced with
+# its far spine taps too early, and l4's tree, estimated at 1.83, shows the lclk skew of the
+# extracted layout (1.093 against 1.083 ns). A tree balanced at 1.0 (trial c0) shows 0.696.
 proc wire_model {{corners {ss tt ff}}} {
   set capacitance {ss 0.1888 tt 0.1768 ff 0.1568}
   foreach corner $corners {
     set c [expr {[dict get $capacitance $corner] * 1e-3}]
     set_wire_rc -corner $corner -signal -resistance [expr {0.125 / 0.14 * 1e-3}] -capacitance $c
-    set_wire_rc -corner $corner -clock -resistance [expr {0.047 / 0.30 * 1e-3}] -capacitance $c
+    set_wire_rc -corner $corner -clock -resistance 1.83e-3 -capacitance $c
   }
 }
