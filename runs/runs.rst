@@ -72,10 +72,10 @@ h1       72e6b7c   global route    +0.149    0.00     0.102  0         n/a    2,
 c14      ebec02f   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,755 s (continuous integration)
 l5       8bd556d   sign-off (GDS)  -0.655    -5.000   0.036  0         0      555,920     40,867  ~3.9 h  Run l5
 c15      a66d163   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,824 s (continuous integration)
-ht1      adbeeee   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
-ht2      adbeeee   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
-ll1      12d4a8e   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
-ll2      2edce70   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
+ht1      12d4a8e   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
+ht2      12d4a8e   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
+ll1      30ba426   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
+ll2      30ba426   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
 l6       12d4a8e   sign-off (GDS)  -0.411    -2.005   0.036  0         0      556,989     40,867  1,059 s Run l6
 l7       6da729a   ECO (timing)    -0.198    -0.734   met    n/a       27     n/r         n/r     11,637 s The ECO's estimate of changed nets (run l7)
 c16      e71a017   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,294 s (continuous integration)

@@ -94,8 +94,23 @@ The runs named above ran on these commits: trials x2 to x5 on the
 working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on 2cb9b20, l4
 on 10b371a with the flow of bdc3d13, c0, c1 and h1 on 72e6b7c (settings
 taken out again afterwards), l5 on 8bd556d, recorded at a66d163, l6 on
-12d4a8e, recorded at b25311a, and the trials ht1, ht2, ll1 and ll2 on branch
-commits of 12d4a8e (the tree stage only, from l4's scan database).
+12d4a8e, recorded at b25311a, and the trials ht1, ht2, ll1 and ll2 on the tree stage of 12d4a8e
+and 30ba426 (from l4's scan database).
+
+### After release 1.1
+
+The flow on `main` after the release (commits 30ba426, 9fc77a0 and
+d67331d) differs from the release's in three places, each a row of the
+design review: the tree stage splits every long leaf with the lockup
+latches counted (L16), the ECO estimates the nets that it changes instead
+of timing them on the wire load model (L14), and the wire model takes
+1.83 ohm/um for clock nets (L12). None of them has been through a
+sign-off run yet. Run l7 (the ECO with the estimate, on l5's layout) put
+setup at ss at -0.198 ns but left 27 routing markers, and run l9, the
+whole flow from the tree stage with the flow files of d67331d, had
+reached detailed routing when this was written, with its tree stage at 0.307 ns of `lclk` skew on
+the estimate. The release's figures above do not depend on these
+changes.
 
 Continuous integration passes (run c15, commit a66d163, in a clean clone
 with an empty home beside l5's recording sign-off run, 1,824 s in all;
