@@ -112,9 +112,9 @@ reached detailed routing when this was written, with its tree stage at 0.307 ns 
 the estimate. The release's figures above do not depend on these
 changes.
 
-Continuous integration passes (run c15, commit a66d163, in a clean clone
-with an empty home beside l5's recording sign-off run, 1,824 s in all;
-later commits change records only).
+Continuous integration passes (run c17, commit cd5c97a, in a clean clone
+with an empty home at low priority beside the detailed route of run l9,
+2,069 s in all; later commits change records only).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
