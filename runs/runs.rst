@@ -78,6 +78,7 @@ ll1      30ba426   clock tree      n/r       n/r      n/r    n/a       n/a    n/
 ll2      30ba426   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     ~10 min Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
 l6       12d4a8e   sign-off (GDS)  -0.411    -2.005   0.036  0         0      556,989     40,867  1,059 s Run l6
 l7       6da729a   ECO (timing)    -0.198    -0.734   met    n/a       27     n/r         n/r     11,637 s The ECO's estimate of changed nets (run l7)
+l9       d67331d   extraction      n/r       n/r      n/r    0         331    2,507,895   43,393  ~3.4 h  Clock trees at the fitted resistance (trials ht1, ht2, ll1, ll2)
 c17      cd5c97a   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,069 s (continuous integration)
 c16      e71a017   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,294 s (continuous integration)
 =======  ========  ==============  ========  =======  =====  ========  =====  ==========  ======  ======= ================

@@ -107,9 +107,11 @@ of timing them on the wire load model (L14), and the wire model takes
 1.83 ohm/um for clock nets (L12). None of them has been through a
 sign-off run yet. Run l7 (the ECO with the estimate, on l5's layout) put
 setup at ss at -0.198 ns but left 27 routing markers, and run l9, the
-whole flow from the tree stage with the flow files of d67331d, had
-reached detailed routing when this was written, with its tree stage at 0.307 ns of `lclk` skew on
-the estimate. The release's figures above do not depend on these
+whole flow from the floorplan with the flow files of d67331d, was
+stopped at the start of its first ECO round, after extraction: its tree
+stage gives 0.307 ns of `lclk` skew on the estimate, and its detailed
+route left 331 markers and 3 antenna nets for the ECO (stages cached by
+digest for the next run). The release's figures above do not depend on these
 changes.
 
 Continuous integration passes (run c17, commit cd5c97a, in a clean clone
