@@ -211,7 +211,7 @@ specification and of Ports and Registers.
      - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns. Run l4's 1,846 extracted clock nets hold 287 mm of wire, 155 mm of it on met1 and met2, at 1.83 ohm/um on average (fitted per layer with the vias: 2.80, 2.44, 0.445 and 0.384 ohm/um on met1 to met4), against the model's 0.157 ohm/um. The east half of the ``lclk`` spine is one net of 3.5 mm with 11 taps (2,321 ohm, 0.693 pF extracted), and its far tap takes 1.14 ns against 0.61 ns estimated.
      - medium
      - With the clock resistance set to 1.0 ohm/um for trials (commit 72e6b7c) the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). H-trees of clkbuf_16 repeaters (trials ht1 and ht2) made every tap 1.1 ns later. Read at 1.83 ohm/um, l4's tree shows its extracted ``lclk`` skew (1.093 against 1.082 ns) and c0's tree 0.696 ns, so after release 1.1 the wire model takes 1.83 ohm/um for clock nets; insertion stays limited by the mux2_2 at the root, the spine and three builder levels below each tap.
-     - Run l4, own clock report on its extracted and estimated final database; trials c0, c1, ht1 and ht2; run l9's tree stage (``lclk`` skew 0.307 ns estimated, not yet routed)
+     - Run l4, own clock report on its extracted and estimated final database; trials c0, c1, ht1 and ht2; run l9's tree stage (``lclk`` skew 0.307 ns estimated, routed in run l9, not yet signed off)
    * - L13
      - The register block's read multiplexer gathers every status bit of the link, the lanes and the pixel side at the block's west edge. In run l4 one 80 um tile there held 88 of its AOI gates, 249 antenna diodes and 237 nets from the west, with twice the global-route guides of its neighbours, and most of the routing markers. Holding the status handshakes' ``aclk`` registers in a widened register block (trial h1) moved the crowding west and raised the tiles with 200 or more met1 guides from 43 to 71.
      - low
@@ -231,4 +231,4 @@ specification and of Ports and Registers.
      - The 36 clock pins over 150 ps at tt in runs l5 and l6 sat on four leaves of the tree builder that the long-leaf step skipped: it split only leaves of four or more loads whose pins were all ``CLK``, and these were a leaf of three registers across the packet SRAM (460 um) and three lane leaves that each held a scan lockup latch (250 to 300 um).
      - medium
      - After release 1.1, the step counts the lockup latches' ``GATE_N`` pins as registers, takes leaves of two loads or more and walks the leaves again until none is split.
-     - Trials ll1 and ll2 on l4's scan database: clock pins over 0.25 ns at 1.83 ohm/um from 38 to 0, ``lclk`` insertion and skew unchanged; run l9 (not yet routed)
+     - Trials ll1 and ll2 on l4's scan database: clock pins over 0.25 ns at 1.83 ohm/um from 38 to 0, ``lclk`` insertion and skew unchanged; run l9 (routed, not yet signed off)
