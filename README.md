@@ -12,8 +12,8 @@ tracker steers the video PLL. The controller reaches the registers over APB.
 
 ![Placed floorplan](doc/images/floorplan.png)
 
-The timing-driven placement of run l4 (flow of commit bdc3d13), which run
-l5 took as it stood, drawn by `scripts/floorplan_picture.tcl` in the place
+The timing-driven placement of run l4 (flow of commit bdc3d13), which runs
+l5 and l6 took as it stood, drawn by `scripts/floorplan_picture.tcl` in the place
 stage: the six line-buffer SRAMs in a row, the packet SRAM at the east
 end, the four lanes along the south edge above their pins, in lane order,
 and the register block with the lanes' `aclk` registers west of the
@@ -21,7 +21,8 @@ packet SRAM.
 
 ![Routed layout](doc/images/layout.png)
 
-The final layout of run l6 (commit 12d4a8e, release 1.1), drawn from its
+The final layout of run l6 (commit 12d4a8e, release 1.1; the latest
+released layout, since run l7's is not a release and run l9 has none), drawn from its
 GDS by `scripts/layout_picture.py` (`make layout-picture`): met1 to met4
 signal wiring with the met4 and met5 power straps. Worst paths per clock,
 mode and corner of that run are in `doc/reports/worst_paths.txt`, and the
@@ -87,15 +88,18 @@ l6; `runs/signoff.csv`).
 
 The six `test_so` Liberty arcs that failed the hand-off check in runs l1
 to l5 were a fault of the check, which loaded the port without the view's
-output pin capacitance (row L15, corrected in commit 0b158ed); on l6's
-hand-off all 408 arcs agree within 1 ps.
+output pin capacitance (row L15, corrected in commit 0b158ed); on the
+hand-off of run l6 (commit 12d4a8e), checked at e71a017, all 408 arcs
+agree within 1 ps.
 
 The runs named above ran on these commits: trials x2 to x5 on the
 working tree of a134e4c, ts1500 and ts2000 on cd00e25, l1 on 2cb9b20, l4
 on 10b371a with the flow of bdc3d13, c0, c1 and h1 on 72e6b7c (settings
 taken out again afterwards), l5 on 8bd556d, recorded at a66d163, l6 on
-12d4a8e, recorded at b25311a, and the trials ht1, ht2, ll1 and ll2 on the tree stage of 12d4a8e
-and 30ba426 (from l4's scan database).
+12d4a8e, recorded at b25311a, l7 on 6da729a (e08e773 with the ECO
+change of 9fc77a0), l9 on the flow files of d67331d (stopped after
+extraction), and the trials ht1, ht2, ll1 and ll2 on the tree stage of
+12d4a8e and 30ba426 (from l4's scan database).
 
 ### After release 1.1
 
@@ -105,7 +109,8 @@ design review: the tree stage splits every long leaf with the lockup
 latches counted (L16), the ECO estimates the nets that it changes instead
 of timing them on the wire load model (L14), and the wire model takes
 1.83 ohm/um for clock nets (L12). None of them has been through a
-sign-off run yet. Run l7 (the ECO with the estimate, on l5's layout) put
+sign-off run yet. Run l7 (the ECO with the estimate, on l5's layout;
+commit 6da729a, which is e08e773 with the change of 9fc77a0) put
 setup at ss at -0.198 ns but left 27 routing markers, and run l9, the
 whole flow from the floorplan with the flow files of d67331d, was
 stopped at the start of its first ECO round, after extraction: its tree
