@@ -48,17 +48,19 @@ eco-first: extract
 # The first round times its new buffers and resized cells on estimated wires, and in run
 # l5 it expected +0.064 ns of setup slack and ended at -0.655 ns. The second round runs the
 # same two rounds in a folder of its own, on the extracted parasitics of the first one's
-# layout, and writes the final database, DEF and netlists.
+# layout, and writes the final database, DEF and netlists. Its func session also runs the
+# electrical repair (flow/electrical.tcl) ahead of the timing repair.
 ECO_AGAIN = $(FLOW)/eco_again
 
 eco: eco-first
-	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/views.tcl flow/route_common.tcl flow/sessions.sh \
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_electrical.tcl flow/electrical.tcl \
+	  flow/views.tcl flow/route_common.tcl flow/sessions.sh \
 	  $(FLOW)/eco_first.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
 	  bash -c 'rm -rf $(ECO_AGAIN) && mkdir -p $(ECO_AGAIN) && cp $(FLOW)/eco_first.odb $(ECO_AGAIN)/finish.odb && \
 	    for view in ss tt ff; do FLOW_DIR=$(ECO_AGAIN) VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(ECO_AGAIN)/extracted \
 	      VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done && \
-	    FLOW_DIR=$(ECO_AGAIN) flow/sessions.sh $(ECO_AGAIN)/eco_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
+	    FLOW_DIR=$(ECO_AGAIN) flow/sessions.sh $(ECO_AGAIN)/eco_access_nets.txt -- $(OPENROAD) flow/eco_electrical.tcl && \
 	    FLOW_DIR=$(ECO_AGAIN) ECO_MODE=shift flow/sessions.sh $(ECO_AGAIN)/eco_shift_access_nets.txt -- $(OPENROAD) flow/eco.tcl && \
 	    cp $(ECO_AGAIN)/final.odb $(ECO_AGAIN)/final.def $(ECO_AGAIN)/final.v $(ECO_AGAIN)/final_pg.v $(FLOW)/'
 

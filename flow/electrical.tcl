@@ -1,0 +1,206 @@
+# electrical repair on extracted parasitics
+# After two ECO rounds, run l6 still broke the slew limit on 297 pins at ss and the
+# capacitance limit on 30. repair_design leaves two kinds of them, which these procedures
+# take in turn:
+# - SRAM address and write-mask pins, held to 0.1 ns by the run-time SRAM views. On run
+#   l9's finished layout repair_design left 127 of them at about 0.2 ns, each fed by a
+#   clkbuf_1 or clkbuf_2 that it had put in as a wire repeater. Each such pin gets a
+#   buf_6 of its own: its driver is swapped for one where it is a buffer that feeds that
+#   pin alone, and one is inserted beside the pin otherwise.
+# - nets whose extracted load is more than their driver can take, such as scan flops
+#   whose Q also feeds the next flop's SCD across a block. Their drivers are sized up one
+#   step within their family, and a driver at its largest gets a buf_8 after it, in up to
+#   three passes.
+# The procedures edit the netlist only; the ECO round around them legalizes the new and
+# resized cells and reroutes their nets.
+
+set electrical_buffer sky130_fd_sc_hd__buf_6
+
+# pins over a limit at a corner, as pin names, from the timer's own report
+# A line that names a violation and does not parse stops the repair.
+proc limit_violators {check corner} {
+  tee -variable ::electrical_report -quiet [list report_check_types $check -corner $corner -violators]
+  set pins {}
+  foreach line [split $::electrical_report "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "electrical: cannot read the line '$line' of report_check_types $check"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc electrical_violators {} {
+  set pins {}
+  foreach corner {ss tt ff} {
+    lappend pins {*}[limit_violators -max_slew $corner] {*}[limit_violators -max_capacitance $corner]
+  }
+  return [lsort -unique $pins]
+}
+
+proc is_sram_pin {pin} {
+  set object [get_pins -quiet $pin]
+  return [expr {$object ne "" && [string match sky130_sram_* [get_property [get_cells -of_objects $object] ref_name]]}]
+}
+
+# the flow's dont_use list, which set_dont_use does not show as a property
+proc kept_out {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_buffer {cell} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [get_property $cell ref_name]]
+}
+
+proc driver_of {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+
+proc net_loads {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+# a point 4 um outside the SRAM edge nearest the pin
+proc beside_sram {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [[$iterm getInst] getBBox]
+  set gap [dbu 4.0]
+  set sides [list \
+    [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap}] $y] \
+    [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y] \
+    [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap}]] \
+    [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance px py
+  return [list [um $px] [um $py]]
+}
+
+proc repair_sram_pins {pins} {
+  set swapped 0
+  set inserted 0
+  foreach pin $pins {
+    if {![is_sram_pin $pin]} {
+      continue
+    }
+    set pin [get_pins $pin]
+    set net [get_nets -of_objects $pin]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "electrical: [get_full_name $pin] has no single driver"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[is_buffer $cell] && [llength [net_loads $net]] == 1} {
+      if {[get_property $cell ref_name] ne $::electrical_buffer} {
+        replace_cell $cell $::electrical_buffer
+        incr swapped
+      }
+      continue
+    }
+    insert_buffer -net [get_full_name $net] -load_pins [get_full_name $pin] \
+      -buffer_cell $::electrical_buffer -location [beside_sram $pin] \
+      -buffer_name electrical_sram_[incr inserted]
+  }
+  puts "electrical: SRAM pins, $swapped drivers swapped for $::electrical_buffer, $inserted buffers inserted"
+}
+
+# the next larger cell of the same function that repair may use
+proc larger_cell {cell} {
+  set name [get_property $cell ref_name]
+  if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $name -> family size]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [get_lib_cells -quiet */${family}_*] {
+    set candidate_name [get_name $candidate]
+    if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $candidate_name -> candidate_size]} {
+      continue
+    }
+    if {$candidate_size <= $size || [kept_out $candidate_name]} {
+      continue
+    }
+    if {$best eq "" || $candidate_size < [lindex $best 0]} {
+      set best [list $candidate_size $candidate_name]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc upsize_drivers {pins} {
+  set cells [dict create]
+  foreach pin $pins {
+    if {[is_sram_pin $pin]} {
+      continue
+    }
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} {
+      # a port
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin_object]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+      continue
+    }
+    dict set cells [get_full_name $cell] $cell
+  }
+  set resized 0
+  set buffered 0
+  dict for {name cell} $cells {
+    set larger [larger_cell $cell]
+    if {$larger ne ""} {
+      replace_cell $cell $larger
+      incr resized
+      continue
+    }
+    # a driver at its largest gets a buf_8 beside it that takes over all its loads
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq "" || [llength [net_loads $net]] == 0} {
+        continue
+      }
+      set location [[sta::sta_to_db_inst $cell] getLocation]
+      insert_buffer -net [get_full_name $net] -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+        -buffer_name electrical_drive_[incr ::electrical_drive_count]
+      incr buffered
+    }
+  }
+  puts "electrical: [dict size $cells] drivers of violating nets, $resized sized up, $buffered buffered at their largest"
+  return [expr {$resized + $buffered}]
+}
+set electrical_drive_count 0
+
+proc electrical_repair {} {
+  set pins [electrical_violators]
+  puts "electrical: [llength $pins] pins over a slew or capacitance limit before the electrical repair"
+  repair_sram_pins $pins
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [electrical_violators]
+    puts "electrical: pass $pass, [llength $pins] pins over a limit"
+    if {[upsize_drivers $pins] == 0} {
+      break
+    }
+  }
+  puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit after the electrical repair"
+}
