@@ -48,12 +48,13 @@ eco-first: extract
 # The first round times its new buffers and resized cells on estimated wires, and in run
 # l5 it expected +0.064 ns of setup slack and ended at -0.655 ns. The second round runs the
 # same two rounds in a folder of its own, on the extracted parasitics of the first one's
-# layout, and writes the final database, DEF and netlists. Its func session also runs the
-# electrical repair (flow/electrical.tcl) ahead of the timing repair.
+# layout, and writes the final database, DEF and netlists. Its func session also balances
+# the clock branches again and runs the electrical repair, both on the extracted
+# parasitics and ahead of the timing repair (flow/eco_electrical.tcl).
 ECO_AGAIN = $(FLOW)/eco_again
 
 eco: eco-first
-	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_electrical.tcl flow/electrical.tcl \
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_electrical.tcl flow/electrical.tcl flow/clock_balance.tcl \
 	  flow/views.tcl flow/route_common.tcl flow/sessions.sh \
 	  $(FLOW)/eco_first.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
