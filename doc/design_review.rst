@@ -9,8 +9,8 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows L1 to L16 are faults of the layout, the flow and the own checks
-that the runs from f1 to l6 and the trials between them showed. Every fix of a function fault is part of the block
+in them. Rows L1 to L18 are faults of the layout, the flow and the own checks
+that the runs from f1 to l9 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -211,7 +211,7 @@ specification and of Ports and Registers.
      - Extraction adds 0.42 to 0.66 ns to the planted trees' estimated insertion with the clock nets on met3 and met4 (run l4: ``lclk`` 3.293 to 3.955 ns, ``pclk`` 3.140 to 3.559 ns), so the tree stage's clock wire model is too kind and ``lclk`` and ``pclk`` miss 3.5 ns. Run l4's 1,846 extracted clock nets hold 287 mm of wire, 155 mm of it on met1 and met2, at 1.83 ohm/um on average (fitted per layer with the vias: 2.80, 2.44, 0.445 and 0.384 ohm/um on met1 to met4), against the model's 0.157 ohm/um. The east half of the ``lclk`` spine is one net of 3.5 mm with 11 taps (2,321 ohm, 0.693 pF extracted), and its far tap takes 1.14 ns against 0.61 ns estimated.
      - medium
      - With the clock resistance set to 1.0 ohm/um for trials (commit 72e6b7c) the estimate of l4's tree gives ``lclk`` 3.795, ``pclk`` 3.579 and ``aclk`` 3.160 ns against 3.955, 3.559 and 3.494 extracted. A tree built at that resistance halves the ``lclk`` skew (trial c0, 0.394 ns) but not its insertion (3.935 ns), and repeaters every 800 um make it later (trial c1, 4.121 ns). H-trees of clkbuf_16 repeaters (trials ht1 and ht2) made every tap 1.1 ns later. Read at 1.83 ohm/um, l4's tree shows its extracted ``lclk`` skew (1.093 against 1.082 ns) and c0's tree 0.696 ns, so after release 1.1 the wire model takes 1.83 ohm/um for clock nets; insertion stays limited by the mux2_2 at the root, the spine and three builder levels below each tap.
-     - Run l4, own clock report on its extracted and estimated final database; trials c0, c1, ht1 and ht2; run l9's tree stage (``lclk`` skew 0.307 ns estimated, routed in run l9, not yet signed off)
+     - Run l4, own clock report on its extracted and estimated final database; trials c0, c1, ht1 and ht2; run l9, whose tree was balanced at 1.83 ohm/um (``lclk`` skew 0.307 ns estimated) and showed 1.047 ns on its extracted finished layout, the other way round: the one mean resistance does not serve the spines (row L18)
    * - L13
      - The register block's read multiplexer gathers every status bit of the link, the lanes and the pixel side at the block's west edge. In run l4 one 80 um tile there held 88 of its AOI gates, 249 antenna diodes and 237 nets from the west, with twice the global-route guides of its neighbours, and most of the routing markers. Holding the status handshakes' ``aclk`` registers in a widened register block (trial h1) moved the crowding west and raised the tiles with 200 or more met1 guides from 43 to 71.
      - low
@@ -232,3 +232,13 @@ specification and of Ports and Registers.
      - medium
      - After release 1.1, the step counts the lockup latches' ``GATE_N`` pins as registers, takes leaves of two loads or more and walks the leaves again until none is split.
      - Trials ll1 and ll2 on l4's scan database: clock pins over 0.25 ns at 1.83 ohm/um from 38 to 0, ``lclk`` insertion and skew unchanged; run l9 (routed, not yet signed off)
+   * - L17
+     - ``repair_design`` on extracted parasitics leaves two kinds of slew and capacitance misses. On run l9's finished layout it left 178 pins over a limit: 127 SRAM address and mask pins at about 0.2 ns against their 0.1 ns, each fed by a clkbuf_1 or clkbuf_2 that it had put in as a wire repeater, and nets whose extracted load is more than their driver takes, such as scan flops whose ``Q`` also feeds the next flop's ``SCD`` across a block (``u_hs_link_status.dst_data[253]_reg``, 0.186 pF).
+     - medium
+     - The second ECO round's ``func`` session runs an electrical repair on the extracted parasitics ahead of its timing repair (``flow/electrical.tcl``): each SRAM pin over its limit gets a buf_6 of its own beside it, and each other violating net's driver is sized up one step within its family, or gets a buf_8 after it at its largest, in up to three passes.
+     - On l9's finished layout with its extracted parasitics: 178 pins to 0 on the timer's view, changed nets estimated; run l10 (the second round of l9's layout; see ``runs/closure.rst``)
+   * - L18
+     - The tree stage balances the spine taps with padding buffers on estimated wires, and the estimate of the spines is wrong. Run l9's tree, balanced at 1.83 ohm/um, showed 0.307 ns of ``lclk`` skew on the estimate; on its extracted finished layout ``lclk`` spread from 3.145 to 4.193 ns at ss (1.047 ns) and ``pclk`` from 3.130 to 3.704 ns. The latest ``lclk`` taps were those beside the root, behind a clkdlybuf4s25_2 and up to three clkbuf_2 that the stage had put in, and the far taps without padding were early (3.458 ns). The spine nets are long and run on met3 and met4, whose resistance is below the mean of all clock nets that the wire model takes; global-route parasitics of the same tree show the extracted shape (``lclk`` skew 0.955 ns).
+     - high
+     - The second ECO round's ``func`` session balances the taps again on the extracted parasitics (``flow/clock_balance.tcl``): each padding buffer is swapped along a ladder of clkbuf_2 and clkdlybuf4s cells, which keeps the spine nets and their parasitics, and a pad fed from another pad may be taken out. A swap that arrives later is undone, since at the spine's slow edge a faster cell of the ladder can be slower. The tree stage itself is unchanged.
+     - On l9's finished layout with its extracted parasitics: ``lclk`` 3.266 to 3.748 ns (0.483 ns) and ``pclk`` 3.184 to 3.412 ns (0.228 ns), setup unchanged; run l10 (see ``runs/closure.rst``)
