@@ -46,6 +46,12 @@ proc is_sram_pin {pin} {
   return [expr {$object ne "" && [string match sky130_sram_* [get_property [get_cells -of_objects $object] ref_name]]}]
 }
 
+# an SRAM input: its read data outputs are held to their capacitance limit by the driver
+# repair below, with a buffer after them
+proc is_sram_input {pin} {
+  return [expr {[is_sram_pin $pin] && [get_property [get_pins $pin] direction] eq "input"}]
+}
+
 # the flow's dont_use list, which set_dont_use does not show as a property
 proc kept_out {name} {
   foreach pattern $::dont_use_cells {
@@ -93,7 +99,7 @@ proc repair_sram_pins {pins} {
   set swapped 0
   set inserted 0
   foreach pin $pins {
-    if {![is_sram_pin $pin]} {
+    if {![is_sram_input $pin]} {
       continue
     }
     set pin [get_pins $pin]
@@ -141,8 +147,9 @@ proc larger_cell {cell} {
 
 proc upsize_drivers {pins} {
   set cells [dict create]
+  set sram_outputs [dict create]
   foreach pin $pins {
-    if {[is_sram_pin $pin]} {
+    if {[is_sram_input $pin]} {
       continue
     }
     set pin_object [get_pins -quiet $pin]
@@ -160,9 +167,15 @@ proc upsize_drivers {pins} {
     }
     set cell [get_cells -of_objects $driver]
     if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+      # SRAM read data over its load limit: a buf_4 beside the pin takes all its loads
+      dict set sram_outputs [get_full_name $driver] $driver
       continue
     }
     dict set cells [get_full_name $cell] $cell
+  }
+  dict for {name driver} $sram_outputs {
+    insert_buffer -net [get_full_name [get_nets -of_objects $driver]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [beside_sram $driver] -buffer_name electrical_read_[incr ::electrical_drive_count]
   }
   set resized 0
   set buffered 0
@@ -186,10 +199,39 @@ proc upsize_drivers {pins} {
       incr buffered
     }
   }
-  puts "electrical: [dict size $cells] drivers of violating nets, $resized sized up, $buffered buffered at their largest"
-  return [expr {$resized + $buffered}]
+  puts "electrical: [dict size $cells] drivers of violating nets, $resized sized up, $buffered buffered at their largest,\
+    [dict size $sram_outputs] SRAM outputs buffered"
+  return [expr {$resized + $buffered + [dict size $sram_outputs]}]
 }
 set electrical_drive_count 0
+
+# every signal net with one driver and every input on a driven net
+# In run l10 the repair took SRAM read data pins for inputs and put a buffer in front of
+# them, which left six nets with two drivers and six inputs undriven; sign-off's structure
+# check found them. This stops the session on such a netlist instead.
+proc connectivity_faults {} {
+  set faults {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers [llength [$net getBTerms]]
+    set inputs 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {$drivers > 1 && [llength [$net getBTerms]] == 0} {
+      lappend faults "[$net getName]: $drivers drivers"
+    } elseif {$drivers == 0 && $inputs > 0} {
+      lappend faults "[$net getName]: $inputs inputs, no driver"
+    }
+  }
+  return $faults
+}
 
 proc electrical_repair {} {
   set pins [electrical_violators]
@@ -203,4 +245,8 @@ proc electrical_repair {} {
     }
   }
   puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit after the electrical repair"
+  set faults [connectivity_faults]
+  if {[llength $faults] > 0} {
+    error "electrical: the netlist has [llength $faults] connectivity faults after the repair, first [lrange $faults 0 4]"
+  }
 }
