@@ -22,7 +22,7 @@ packet SRAM.
 ![Routed layout](doc/images/layout.png)
 
 The final layout of run l6 (commit 12d4a8e, release 1.1; the latest
-released layout, since run l7's is not a release and run l9 has none), drawn from its
+released layout, since runs l7 and l10 are not releases), drawn from its
 GDS by `scripts/layout_picture.py` (`make layout-picture`): met1 to met4
 signal wiring with the met4 and met5 power straps. Worst paths per clock,
 mode and corner of that run are in `doc/reports/worst_paths.txt`, and the
@@ -81,10 +81,10 @@ l6; `runs/signoff.csv`).
 
 | open item | figure, run l6 (12d4a8e, recorded at b25311a) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
-| setup at ss | -0.411 ns, 8 endpoints, `u_tracker.fraction[0]` to `fraction[11]` | `edp_rx:slack` | tracker redesign with short carry chains (row S10); timing-driven placement with repair (l1 to l5); the ECO's setup repair (l1, l5: -0.655 ns); a second ECO round on extracted parasitics (l6); the ECO with changed nets estimated (l7, after the release: -0.198 ns, routing not clean) | a carry chain launched late from the far end of the `lclk` spine; both ECO rounds of l6 timed changed nets on the wire load model (row L14) |
-| slew and capacitance | 297 slew (123 SRAM inputs at 0.1 ns, 68 diodes) and 30 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 331); `test_mode` and `test_se` buffered in the ECO (l5); a second ECO round (l6: 297) | the ECO's repair timed its new nets without their wire (row L14); long nets into the SRAM pins and the read multiplexer |
-| `lclk` and `pclk` insertion, `lclk` skew | 3.914 ns, 1.084 ns; 3.530 ns | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at 1.0 ohm/um (c0); H-trees (ht1, ht2); the tree at 1.83 ohm/um (l9's tree stage; l9 not yet signed off) | skew: the tree balanced at 0.157 ohm/um against the layout's 1.83; insertion: the mux2_2 (0.41 ns), the spine and three builder levels below each tap (1.5 ns) |
-| clock-pin slew at tt | 189.4 ps on 36 of 10,089 pins | `edp_rx:clocks` | clock nets on met3 and met4 (l4: from 249.0 ps on 87 pins); the tree at the fitted clock resistance (c0); long leaves split again with lockup latches and small leaves counted (ll1, ll2: none of the 36 left on estimate; in l9, not yet signed off) | four builder leaves that the long-leaf step skipped (row L16) |
+| setup at ss | -0.411 ns, 8 endpoints, `u_tracker.fraction[0]` to `fraction[11]` | `edp_rx:slack` | tracker redesign with short carry chains (row S10); timing-driven placement with repair (l1 to l5); the ECO's setup repair (l1, l5: -0.655 ns); a second ECO round on extracted parasitics (l6); the ECO with changed nets estimated (l7, after the release: -0.198 ns, routing not clean); the taps balanced again on extracted parasitics (l10, not a release: -0.352 ns) | a carry chain launched late from the far end of the `lclk` spine; both ECO rounds of l6 timed changed nets on the wire load model (row L14) |
+| slew and capacitance | 297 slew (123 SRAM inputs at 0.1 ns, 68 diodes) and 30 capacitance misses at ss | `edp_rx:electrical` | fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5: 331); `test_mode` and `test_se` buffered in the ECO (l5); a second ECO round (l6: 297); an electrical repair on extracted parasitics (l10, not a release: 39 at ss, none at tt and ff) | the ECO's repair timed its new nets without their wire (row L14); long nets into the SRAM pins and the read multiplexer |
+| `lclk` and `pclk` insertion, `lclk` skew | 3.914 ns, 1.084 ns; 3.530 ns | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at 1.0 ohm/um (c0); H-trees (ht1, ht2); the tree at 1.83 ohm/um (l9's tree: 1.047 ns of `lclk` skew extracted); the taps balanced again on extracted parasitics (l10, not a release: skew 0.611 and 0.231 ns, insertion 4.196 and 3.568 ns) | skew: the taps balanced on estimated spines (rows L12, L18); insertion: the mux2_2 (0.41 ns), the spine and three builder levels below each tap (1.5 ns) |
+| clock-pin slew at tt | 189.4 ps on 36 of 10,089 pins | `edp_rx:clocks` in release 1.1, removed on `main` after run l10 showed none over | clock nets on met3 and met4 (l4: from 249.0 ps on 87 pins); the tree at the fitted clock resistance (c0); long leaves split again with lockup latches and small leaves counted (ll1, ll2; routed in l10, not a release: no pin over 150 ps) | four builder leaves that the long-leaf step skipped (row L16) |
 
 The six `test_so` Liberty arcs that failed the hand-off check in runs l1
 to l5 were a fault of the check, which loaded the port without the view's
@@ -98,30 +98,54 @@ on 10b371a with the flow of bdc3d13, c0, c1 and h1 on 72e6b7c (settings
 taken out again afterwards), l5 on 8bd556d, recorded at a66d163, l6 on
 12d4a8e, recorded at b25311a, l7 on 6da729a (e08e773 with the ECO
 change of 9fc77a0), l9 on the flow files of d67331d (stopped after
-extraction), and the trials ht1, ht2, ll1 and ll2 on the tree stage of
+extraction), l10 on l9's layout with the first ECO round at 1f4676c and the
+second at cc40a4a, and the trials ht1, ht2, ll1 and ll2 on the tree stage of
 12d4a8e and 30ba426 (from l4's scan database).
 
 ### After release 1.1
 
-The flow on `main` after the release (commits 30ba426, 9fc77a0 and
-d67331d) differs from the release's in three places, each a row of the
-design review: the tree stage splits every long leaf with the lockup
-latches counted (L16), the ECO estimates the nets that it changes instead
-of timing them on the wire load model (L14), and the wire model takes
-1.83 ohm/um for clock nets (L12). None of them has been through a
-sign-off run yet. Run l7 (the ECO with the estimate, on l5's layout;
-commit 6da729a, which is e08e773 with the change of 9fc77a0) put
-setup at ss at -0.198 ns but left 27 routing markers, and run l9, the
-whole flow from the floorplan with the flow files of d67331d, was
-stopped at the start of its first ECO round, after extraction: its tree
-stage gives 0.307 ns of `lclk` skew on the estimate, and its detailed
-route left 331 markers and 3 antenna nets for the ECO (stages cached by
-digest for the next run). The release's figures above do not depend on these
-changes.
+The flow on `main` after the release differs from the release's in these
+places, each a row of the design review:
 
-Continuous integration passes (run c17, commit cd5c97a, in a clean clone
-with an empty home at low priority beside the detailed route of run l9,
-2,069 s in all; later commits change records only).
+- the tree stage splits every long leaf with the lockup latches counted
+  (commit 30ba426, row L16);
+- the ECO estimates the nets that it changes instead of timing them on the
+  wire load model (9fc77a0, L14);
+- the wire model takes 1.83 ohm/um for clock nets (d67331d, L12);
+- the second ECO round balances the clock spine taps again by swapping
+  their padding buffers on the extracted parasitics (cc40a4a, L18), and
+  repairs the slew and capacitance misses that `repair_design` leaves, on
+  the same parasitics (1f4676c, corrected in 0b79454, L17).
+
+Run l10 is l9's layout (stages through extraction cached by digest) taken
+through both ECO rounds, the first with the flow files of 1f4676c and the
+second with those of cc40a4a, and signed off at cc40a4a. It is **not a
+release**: its electrical repair broke six SRAM read data nets (structure,
+equivalence and the RTL comparison fail), corrected after the run in
+0b79454 but not yet routed, and its second ECO round left 124 markers and
+2 antenna nets in the register block's read multiplexer tile (6 LVS
+shorts). Against release 1.1 it shows, by sign-off and the own clock
+report:
+
+- clock-pin slew at tt closed (none over 150 ps; the pending row is
+  removed, while release 1.1 keeps its 36 pins);
+- slew misses at ss, tt and ff 39, 0 and 0 (297, 103 and 26 in l6),
+  capacitance at ss 3 (30);
+- `lclk` skew 0.611 ns and `pclk` 0.231 ns, both within 0.8 ns (1.084 and
+  0.442 in l6);
+- setup at ss -0.352 ns on 6 endpoints of the tracker (-0.411 in l6);
+- but insertion still over 3.5 ns (`lclk` 4.196, `pclk` 3.568, `aclk`
+  3.502 ns) and a `test_clk` spread in shift of 1.123 ns against 0.4
+  (0.380 in l6), whose cause has not been looked into.
+
+Figures and the markers' place are in `runs/closure.rst` (sections l9's
+finished layout, extracted; Run l10; Sign-off of run l10). The release's
+figures above do not depend on these changes.
+
+Continuous integration passes (run c18, commit 1f4676c, in a clean clone
+with an empty home at low priority beside the first ECO round of run l10,
+2,158 s in all; later commits change the ECO's scripts, which it does not
+run, and records).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
