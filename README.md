@@ -142,10 +142,9 @@ Figures and the markers' place are in `runs/closure.rst` (sections l9's
 finished layout, extracted; Run l10; Sign-off of run l10). The release's
 figures above do not depend on these changes.
 
-Continuous integration passes (run c18, commit 1f4676c, in a clean clone
-with an empty home at low priority beside the first ECO round of run l10,
-2,158 s in all; later commits change the ECO's scripts, which it does not
-run, and records).
+Continuous integration passes (run c19, commit 0b79454, in a clean clone
+with an empty home at low priority beside the sign-off run of run l10,
+1,963 s in all; later commits change records and the pending rows only).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
