@@ -142,9 +142,9 @@ Figures and the markers' place are in `runs/closure.rst` (sections l9's
 finished layout, extracted; Run l10; Sign-off of run l10). The release's
 figures above do not depend on these changes.
 
-Continuous integration passes (run c19, commit 0b79454, in a clean clone
-with an empty home at low priority beside the sign-off run of run l10,
-1,963 s in all; later commits change records and the pending rows only).
+Continuous integration passes (run c20, commit 2084bab, in a clean clone
+with an empty home at low priority beside the DRC of run l10's sign-off,
+1,804 s in all; later commits change records only).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
