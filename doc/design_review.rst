@@ -233,12 +233,12 @@ specification and of Ports and Registers.
      - After release 1.1, the step counts the lockup latches' ``GATE_N`` pins as registers, takes leaves of two loads or more and walks the leaves again until none is split.
      - Trials ll1 and ll2 on l4's scan database: clock pins over 0.25 ns at 1.83 ohm/um from 38 to 0, ``lclk`` insertion and skew unchanged; run l10 (the routed layout of l9's tree, commit cc40a4a): no clock pin over 150 ps at tt in sign-off
    * - L17
-     - ``repair_design`` on extracted parasitics leaves two kinds of slew and capacitance misses. On run l9's finished layout it left 178 pins over a limit: 127 SRAM address and mask pins at about 0.2 ns against their 0.1 ns, each fed by a clkbuf_1 or clkbuf_2 that it had put in as a wire repeater, and nets whose extracted load is more than their driver takes, such as scan flops whose ``Q`` also feeds the next flop's ``SCD`` across a block (``u_hs_link_status.dst_data[253]_reg``, 0.186 pF).
+     - ``repair_design`` on extracted parasitics leaves two kinds of slew and capacitance misses. On run l9's finished layout (flow files of d67331d) it left 178 pins over a limit: 127 SRAM address and mask pins at about 0.2 ns against their 0.1 ns, each fed by a clkbuf_1 or clkbuf_2 that it had put in as a wire repeater, and nets whose extracted load is more than their driver takes, such as scan flops whose ``Q`` also feeds the next flop's ``SCD`` across a block (``u_hs_link_status.dst_data[253]_reg``, 0.186 pF).
      - medium
      - The second ECO round's ``func`` session runs an electrical repair on the extracted parasitics ahead of its timing repair (``flow/electrical.tcl``): each SRAM pin over its limit gets a buf_6 of its own beside it, and each other violating net's driver is sized up one step within its family, or gets a buf_8 after it at its largest, in up to three passes.
      - On l9's finished layout with its extracted parasitics: 178 pins to 0 on the timer's view, changed nets estimated. Run l10 (commit cc40a4a): slew misses at ss, tt and ff from l6's 297, 103 and 26 to 39, 0 and 0, capacitance at ss from 30 to 3; but the repair took six SRAM read data pins for inputs and put a buffer in front of them, which broke those nets (structure and equivalence fail). Commit 0b79454 buffers read data after the pin and stops on any net with two drivers or none; that check finds l10's 12 faults, and the corrected repair has not been through a routed run
    * - L18
-     - The tree stage balances the spine taps with padding buffers on estimated wires, and the estimate of the spines is wrong. Run l9's tree, balanced at 1.83 ohm/um, showed 0.307 ns of ``lclk`` skew on the estimate; on its extracted finished layout ``lclk`` spread from 3.145 to 4.193 ns at ss (1.047 ns) and ``pclk`` from 3.130 to 3.704 ns. The latest ``lclk`` taps were those beside the root, behind a clkdlybuf4s25_2 and up to three clkbuf_2 that the stage had put in, and the far taps without padding were early (3.458 ns). The spine nets are long and run on met3 and met4, whose resistance is below the mean of all clock nets that the wire model takes; global-route parasitics of the same tree show the extracted shape (``lclk`` skew 0.955 ns).
+     - The tree stage balances the spine taps with padding buffers on estimated wires, and the estimate of the spines is wrong. Run l9's tree (flow files of d67331d), balanced at 1.83 ohm/um, showed 0.307 ns of ``lclk`` skew on the estimate; on its extracted finished layout ``lclk`` spread from 3.145 to 4.193 ns at ss (1.047 ns) and ``pclk`` from 3.130 to 3.704 ns. The latest ``lclk`` taps were those beside the root, behind a clkdlybuf4s25_2 and up to three clkbuf_2 that the stage had put in, and the far taps without padding were early (3.458 ns). The spine nets are long and run on met3 and met4, whose resistance is below the mean of all clock nets that the wire model takes; global-route parasitics of the same tree show the extracted shape (``lclk`` skew 0.955 ns).
      - high
      - The second ECO round's ``func`` session balances the taps again on the extracted parasitics (``flow/clock_balance.tcl``): each padding buffer is swapped along a ladder of clkbuf_2 and clkdlybuf4s cells, which keeps the spine nets and their parasitics, and a pad fed from another pad may be taken out. A swap that arrives later is undone, since at the spine's slow edge a faster cell of the ladder can be slower. The tree stage itself is unchanged.
      - On l9's finished layout with its extracted parasitics: ``lclk`` 3.266 to 3.748 ns (0.483 ns) and ``pclk`` 3.184 to 3.412 ns (0.228 ns), setup unchanged. Run l10 (commit cc40a4a), own clock report: ``lclk`` skew 0.611 ns and ``pclk`` 0.231 ns meet their targets (l6: 1.084 and 0.442), insertion stays over 3.5 ns (``lclk`` 4.196, ``pclk`` 3.568, ``aclk`` 3.502), and the ``test_clk`` spread in shift rose from 0.380 to 1.123 ns, not yet explained

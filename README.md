@@ -28,6 +28,14 @@ signal wiring with the met4 and met5 power straps. Worst paths per clock,
 mode and corner of that run are in `doc/reports/worst_paths.txt`, and the
 hand-off checks in `doc/reports/handoff_checks.txt`.
 
+![Routed layout of run l10](doc/images/layout_l10.png)
+
+The latest layout, run l10 (commit cc40a4a; not a release, see After
+release 1.1), drawn the same way from its GDS; its worst paths per clock,
+mode and corner are in `doc/reports/worst_paths_l10.txt`. Its routing
+markers all lie in the register block's read multiplexer, west of
+the packet SRAM at x 3,770 to 3,837 um.
+
 ## Status
 
 **Release 1.1** is the layout of run l6, recorded by the sign-off run at
