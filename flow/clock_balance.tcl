@@ -350,3 +350,79 @@ proc clock_balance::balance_group {domain group} {
   puts "clock balance: after, [summary $domain $means]"
   return $swaps
 }
+
+# register clock pins moved off the tree's inner nets
+# The tree builder hangs a register now and then on an inner net of the tree, one that
+# drives further clock buffers and so runs long. On run l11's finished layout two such pins
+# had 272 ps of slew at tt against the 150 ps limit for clock pins:
+# u_clocks.g_lane[3].u_lane_rd_rst.g_foreign.g_bit[0].u_sync.stage[1]_reg on
+# clknet_3_2__leaf_lclk_spine_tap_14_out (0.121 pF of wire) and u_hs_link_status.hold[377]_reg
+# on clknet_2_3__leaf_lclk_spine_tap_10_out. Each such pin goes to the output net of the
+# nearest non-inverting clock buffer on the same net that already clocks registers, so that
+# it comes one buffer later, as the registers beside it do. The ECO round reroutes both nets.
+proc clock_balance::is_clock_buffer {master} {
+  return [regexp {^sky130_fd_sc_hd__clkbuf_\d+$} [$master getName]]
+}
+
+proc clock_balance::is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![string match *lclkp* [$master getName]]
+    && [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}}]
+}
+
+proc clock_balance::drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_balance::sinks_to_leaves {} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer [$inst getMaster]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [drives_registers $output]} {
+          lappend leaves $inst
+        }
+      } elseif {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $leaves] == 0 || [llength $registers] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+      lassign $best distance leaf
+      set target [[$leaf findITerm X] getNet]
+      puts [format "clock balance: %s/%s moved from %s to %s (buffer %.1f um away)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$target getName] [um $distance]]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+  puts "clock balance: $moved register clock pins moved off inner tree nets"
+  return $moved
+}

@@ -74,6 +74,38 @@ proc driver_of {net} {
   return [lindex $drivers 0]
 }
 
+# a pin on a net of the clock trees, which the tree stage and flow/clock_balance.tcl own
+# With the margins below, the east lclk trunk (clkbuf_16, 0.68 pF, 1.36 ns at ss on run l11's
+# first-round database) came over the limit in the session, and the repair put a buf_8 after
+# its driver. The repair leaves such pins alone and counts them.
+proc on_clock_net {pin} {
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq ""} {
+    return 0
+  }
+  return [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+}
+
+proc without_clock_pins {pins} {
+  set kept {}
+  set skipped 0
+  foreach pin $pins {
+    if {[on_clock_net $pin]} {
+      incr skipped
+    } else {
+      lappend kept $pin
+    }
+  }
+  if {$skipped > 0} {
+    puts "electrical: $skipped pins on clock nets left to the clock tree"
+  }
+  return $kept
+}
+
 proc net_loads {net} {
   return [get_pins -quiet -of_objects $net -filter "direction == input"]
 }
@@ -233,17 +265,47 @@ proc connectivity_faults {} {
   return $faults
 }
 
+# margins under the limits while the repair runs
+# The repair takes each pin to its limit on the parasitics of the session, and rerouting the
+# changed nets then moves the figures a little. On run l11's final database three pins were
+# over the 1.5 ns slew limit at ss by 0.25 ps (on one 600 um net of buf_4, place10084) and
+# the packet SRAM's dout1[19] was at 29.71 fF against 27.56, on a net that was 26 fF in the
+# session before the reroute. So the repair works to 10% under the slew limit of the Liberty
+# cells (1.5 ns, their default_max_transition; 689 pins on 107 nets lay between 1.35 and
+# 1.5 ns at ss on l11) and under the SRAM views' read data limit (27.56 fF), and the limits
+# are set back after it, so that the round's report counts against the real limits.
+set electrical_margin 0.10
+set electrical_slew_limit 1.5
+set electrical_sram_read_limit 0.02756
+
+proc sram_outputs {} {
+  return [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "direction == output"]
+}
+
+proc electrical_margins {margin} {
+  set outputs [sram_outputs]
+  if {[llength $outputs] == 0} {
+    error "electrical: no SRAM outputs found"
+  }
+  set_max_transition [expr {$::electrical_slew_limit * (1.0 - $margin)}] [current_design]
+  set_max_capacitance [expr {$::electrical_sram_read_limit * (1.0 - $margin)}] $outputs
+}
+
 proc electrical_repair {} {
+  puts "electrical: pins over a limit before the margins, [llength [electrical_violators]]"
+  electrical_margins $::electrical_margin
   set pins [electrical_violators]
-  puts "electrical: [llength $pins] pins over a slew or capacitance limit before the electrical repair"
-  repair_sram_pins $pins
+  puts "electrical: [llength $pins] pins over a slew or capacitance limit within the margins before the electrical repair"
+  repair_sram_pins [without_clock_pins $pins]
   for {set pass 1} {$pass <= 3} {incr pass} {
     set pins [electrical_violators]
     puts "electrical: pass $pass, [llength $pins] pins over a limit"
-    if {[upsize_drivers $pins] == 0} {
+    if {[upsize_drivers [without_clock_pins $pins]] == 0} {
       break
     }
   }
+  puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit within the margins after the electrical repair"
+  electrical_margins 0.0
   puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit after the electrical repair"
   set faults [connectivity_faults]
   if {[llength $faults] > 0} {
