@@ -146,8 +146,10 @@ assertions on, at ``ELASTIC_DEPTH`` 8, 16 and 24, because the sign-off
 testbench cannot override parameters. Each build measures the latency from
 the capture of a BS on the latest lane to the aligned vector against the
 limit of 12 ``lclk`` cycles, and checks that every Gray bus changes at most
-one bit per source clock edge. It also runs the unit test of ``apb_regs``
-listed under Concurrent requests.
+one bit per source clock edge, on lines of 210 symbols per lane, above the
+minimum of Ports and Registers, Line structure, at every depth run (208 at
+depth 24). It also runs the unit test of ``apb_regs`` listed under
+Concurrent requests.
 
 The same builds run the deskew cases below. In each, the link is reset
 alone for 1.0 µs at intervals that differ by up to a quarter, so the lanes
@@ -162,8 +164,10 @@ case                                           pass condition after every link r
 latest lane at 4 × (``ELASTIC_DEPTH`` − 4)     aligned within 2 µs plus four lines and stays aligned, no
 symbols (16, 48 and 80), lane clocks 0.5%      overflow, ``DESKEW_STATUS`` and ``MSA_ERRORS`` at 0, aligned
 slow, 350 symbols per line                     symbols equal to the model
-one lane 4 × ``ELASTIC_DEPTH`` + 40 and + 80   at least two overflows counted and ``elastic_overflow`` set, and
-symbols late, at each depth                    any aligned symbols equal to the model
+one lane 4 × ``ELASTIC_DEPTH`` + 40 and + 80   at least two overflows counted, every held lane counting (the three
+symbols late, at each depth                    early lanes, or the late lane where its BS lies nearer the next
+                                               line's BS of the others), ``elastic_overflow`` set, and any
+                                               aligned symbols equal to the model
 short lines, no skew, lane phases wandering    as for the latest lane at the tolerance, over about 24
 over a whole period, depth 16                  alignments
 =============================================  ==================================================================
@@ -292,13 +296,13 @@ The following weaknesses are known and not yet covered or fixed.
   beyond it) can be overwritten in its elastic buffer before the overflow
   is seen, so corrupt words pass without a count. Skews well beyond the
   tolerance overflow and are counted, as ``make test`` shows.
-- The stimulus of the latency and Gray cases in ``make test`` has lines of
-  170 symbols per lane, below the minimum line length at depth 24 (208). Its
-  skew of 8 symbols keeps the search within reach, but the case runs outside
-  the stated rule at that depth.
-- The overflow cases of ``make test`` pass when any lane counts an overflow,
-  not only the late one, and ``rx_link_tb`` still reads the aligned words
-  from inside the design.
+- The overflow case 4 × 24 + 80 = 176 symbols late at depth 24 lies just
+  past half of its 350-symbol line, so the search pairs lane 3 with either
+  line of the other lanes, and the held set changes from window to window.
+  The case accepts either set; a longer line for that case would make it
+  one. ``rx_link_tb`` still reads the aligned words from inside the design.
+  A check that the late lane itself is never held where it is the nearer
+  BS is not run.
 - A frame written before the first output frame start that is longer than
   512 words overflows the line buffer and is counted, which sets
   ``line_buffer_error`` at start-up. A single vertical blanking line after

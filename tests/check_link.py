@@ -225,6 +225,13 @@ def deskew(arguments):
             if not any(overflows):
                 errors.append(f"{name}: lane {late} is {skew[late]} symbols late but no elastic overflow is counted,"
                               f" STATUS {last.status:08x}, DESKEW_STATUS {last.deskew:08x}")
+            elif not overflows[late] and [k for k in range(4) if k != late and not overflows[k]]:
+                # The early lanes are held for the late one, or, where the late lane's BS lies
+                # nearer the next line's BS of the others, the late lane is held for them: every
+                # held lane of one of the two sets counts.
+                held = [k for k in range(4) if k != late and not overflows[k]]
+                errors.append(f"{name}: lanes {' '.join(map(str, held))} are held for lane {late}, {skew[late]} symbols"
+                              f" late, but count no elastic overflow, LANEk_OVERFLOWS {' '.join(map(str, overflows))}")
             elif sum(overflows) < 2:
                 errors.append(f"{name}: only one elastic overflow, so the search did not restart and hold again")
             if not last.irq_status >> 2 & 1:

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 out=build/tests
 mkdir -p "$out"
-rm -f "$out"/depth*.log "$out"/depth*.out "$out"/gray_fault.* "$out"/obj_depth*/rx_link_tb
+rm -f "$out"/depth*.log "$out"/depth*.out "$out"/gray_fault.* "$out"/overflow_fault.* "$out"/obj_depth*/rx_link_tb
 rm -rf "$out"/skew_* "$out"/overflow_* "$out"/short_lines_*
 passed=0
 failed=0
@@ -24,9 +24,11 @@ python3 model/edp_rx_model.py --selftest > "$out/model_selftest.log" 2>&1
 result $? "model self-test"
 
 # stimulus: lane phases in the testbench add 0 to 3 symbols, so the skew on the wire is 0, 3, 6 and 8 symbols
+# Lines of 210 symbols per lane meet the minimum line length of Ports and Registers, Line
+# structure, at every depth run here (8 x 24 + 16 = 208 symbols at ELASTIC_DEPTH 24).
 case_dir="$out/case"
 rm -rf "$case_dir"
-python3 model/edp_rx_model.py stimulus "$case_dir" --frames 12 --skew 0,2,4,5 > "$out/stimulus.log" 2>&1
+python3 model/edp_rx_model.py stimulus "$case_dir" --frames 12 --skew 0,2,4,5 --symbols-per-line 210 > "$out/stimulus.log" 2>&1
 result $? "stimulus"
 words=$(wc -l < "$case_dir/lanes.hex" 2>/dev/null || echo 0)
 
@@ -194,6 +196,20 @@ for depth in 8 16 24; do
       "lane 3 late by $late symbols overflows, ELASTIC_DEPTH $depth" "${long_lines[@]}" --skew "$(lane_skew "0,1,2,$late")"
   done
 done
+
+# In a copy of one overflow log in which neither lane 1 nor the late lane 3 counts, the
+# held-lane rule must fail.
+fault_case=overflow_depth16_104
+if [ -f "$out/$fault_case.log" ]; then
+  awk '$1 == "P" { $7 = "00000000"; $9 = "00000000" } { print }' "$out/$fault_case.log" > "$out/overflow_fault.log"
+  python3 tests/check_link.py deskew --expect overflow --case "$out/$fault_case" --log "$out/overflow_fault.log" \
+    > "$out/overflow_fault.txt" 2>&1
+  status=$?
+  grep -q "lanes 1 are held for lane 3" "$out/overflow_fault.txt"
+  result $(( status != 0 && $? == 0 ? 0 : 1 )) "overflow check fails where a held lane counts no overflow"
+else
+  result 1 "overflow check fails where a held lane counts no overflow (no $fault_case log)"
+fi
 
 # Short lines, no skew, lane phases wandering over a whole period and a link reset before every
 # alignment, at the minimum line length per lane of Ports and Registers, Line structure, for
