@@ -53,13 +53,17 @@ eco-first: extract
 # parasitics and ahead of the timing repair (flow/eco_electrical.tcl), and its shift session
 # balances the test_clk branches again ahead of the hold repair (flow/eco_shift.tcl).
 ECO_AGAIN = $(FLOW)/eco_again
+# The router's passes in the second round: in run l12's func session twelve passes ended at
+# 29 markers and the antenna round's twelve at 41, both still falling, all in the register
+# block's read multiplexer tile.
+ECO_ROUTE_PASSES ?= 40
 
 eco: eco-first
 	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_electrical.tcl flow/eco_shift.tcl flow/electrical.tcl flow/clock_balance.tcl \
 	  flow/views.tcl flow/route_common.tcl flow/sessions.sh \
 	  $(FLOW)/eco_first.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
-	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) -- \
-	  bash -c 'rm -rf $(ECO_AGAIN) && mkdir -p $(ECO_AGAIN) && cp $(FLOW)/eco_first.odb $(ECO_AGAIN)/finish.odb && \
+	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) ROUTE_PASSES=$(ECO_ROUTE_PASSES) -- \
+	  bash -c 'export ROUTE_PASSES=$(ECO_ROUTE_PASSES) && rm -rf $(ECO_AGAIN) && mkdir -p $(ECO_AGAIN) && cp $(FLOW)/eco_first.odb $(ECO_AGAIN)/finish.odb && \
 	    for view in ss tt ff; do FLOW_DIR=$(ECO_AGAIN) VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(ECO_AGAIN)/extracted \
 	      VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done && \
 	    FLOW_DIR=$(ECO_AGAIN) flow/sessions.sh $(ECO_AGAIN)/eco_access_nets.txt -- $(OPENROAD) flow/eco_electrical.tcl && \
