@@ -14,4 +14,5 @@ proc repair_timing {args} {
   electrical_repair
   stock_repair_timing {*}$args
 }
+source flow/eco_touched.tcl
 source flow/eco.tcl

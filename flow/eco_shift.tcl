@@ -18,4 +18,5 @@ proc repair_timing {args} {
   }
   stock_repair_timing {*}$args
 }
+source flow/eco_touched.tcl
 source flow/eco.tcl

@@ -272,9 +272,13 @@ proc connectivity_faults {} {
 # the packet SRAM's dout1[19] was at 29.71 fF against 27.56, on a net that was 26 fF in the
 # session before the reroute. So the repair works to 10% under the slew limit of the Liberty
 # cells (1.5 ns, their default_max_transition; 689 pins on 107 nets lay between 1.35 and
-# 1.5 ns at ss on l11) and under the SRAM views' read data limit (27.56 fF), and the limits
-# are set back after it, so that the round's report counts against the real limits.
+# 1.5 ns at ss on l11) and 25% under the SRAM views' read data limit (27.56 fF), and the
+# limits are set back after it, so that the round's report counts against the real limits.
+# SRAM read data nets moved more: in run l12 line-buffer slice 3's dout1[21] came under
+# 24.8 fF in the session and at 28.47 fF out of sign-off, since repair and legalization move
+# the buffer that the pin drives and the net is routed again, so they get 25%.
 set electrical_margin 0.10
+set electrical_sram_margin 0.25
 set electrical_slew_limit 1.5
 set electrical_sram_read_limit 0.02756
 
@@ -282,18 +286,18 @@ proc sram_outputs {} {
   return [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "direction == output"]
 }
 
-proc electrical_margins {margin} {
+proc electrical_margins {margin sram_margin} {
   set outputs [sram_outputs]
   if {[llength $outputs] == 0} {
     error "electrical: no SRAM outputs found"
   }
   set_max_transition [expr {$::electrical_slew_limit * (1.0 - $margin)}] [current_design]
-  set_max_capacitance [expr {$::electrical_sram_read_limit * (1.0 - $margin)}] $outputs
+  set_max_capacitance [expr {$::electrical_sram_read_limit * (1.0 - $sram_margin)}] $outputs
 }
 
 proc electrical_repair {} {
   puts "electrical: pins over a limit before the margins, [llength [electrical_violators]]"
-  electrical_margins $::electrical_margin
+  electrical_margins $::electrical_margin $::electrical_sram_margin
   set pins [electrical_violators]
   puts "electrical: [llength $pins] pins over a slew or capacitance limit within the margins before the electrical repair"
   repair_sram_pins [without_clock_pins $pins]
@@ -305,7 +309,7 @@ proc electrical_repair {} {
     }
   }
   puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit within the margins after the electrical repair"
-  electrical_margins 0.0
+  electrical_margins 0.0 0.0
   puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit after the electrical repair"
   set faults [connectivity_faults]
   if {[llength $faults] > 0} {

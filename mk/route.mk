@@ -59,7 +59,7 @@ ECO_AGAIN = $(FLOW)/eco_again
 ECO_ROUTE_PASSES ?= 40
 
 eco: eco-first
-	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_electrical.tcl flow/eco_shift.tcl flow/electrical.tcl flow/clock_balance.tcl \
+	@$(STAGE) eco $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_electrical.tcl flow/eco_shift.tcl flow/eco_touched.tcl flow/electrical.tcl flow/clock_balance.tcl \
 	  flow/views.tcl flow/route_common.tcl flow/sessions.sh \
 	  $(FLOW)/eco_first.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR=$(ECO_REPAIR) ROUTE_PASSES=$(ECO_ROUTE_PASSES) -- \
