@@ -38,6 +38,9 @@ proc electrical_violators {} {
   foreach corner {ss tt ff} {
     lappend pins {*}[limit_violators -max_slew $corner] {*}[limit_violators -max_capacitance $corner]
   }
+  if {$::electrical_sram_active} {
+    lappend pins {*}[sram_reads_near_limit $::electrical_sram_fraction]
+  }
   return [lsort -unique $pins]
 }
 
@@ -269,35 +272,62 @@ proc connectivity_faults {} {
 # The repair takes each pin to its limit on the parasitics of the session, and rerouting the
 # changed nets then moves the figures a little. On run l11's final database three pins were
 # over the 1.5 ns slew limit at ss by 0.25 ps (on one 600 um net of buf_4, place10084) and
-# the packet SRAM's dout1[19] was at 29.71 fF against 27.56, on a net that was 26 fF in the
-# session before the reroute. So the repair works to 10% under the slew limit of the Liberty
-# cells (1.5 ns, their default_max_transition; 689 pins on 107 nets lay between 1.35 and
-# 1.5 ns at ss on l11) and 25% under the SRAM views' read data limit (27.56 fF), and the
-# limits are set back after it, so that the round's report counts against the real limits.
-# SRAM read data nets moved more: in run l12 line-buffer slice 3's dout1[21] came under
-# 24.8 fF in the session and at 28.47 fF out of sign-off, since repair and legalization move
-# the buffer that the pin drives and the net is routed again, so they get 25%.
+# the packet SRAM's dout1[19] was at 29.71 fF against 27.56. So the repair works to 10%
+# under the slew limit of the Liberty cells (1.5 ns, their default_max_transition; 689 pins
+# on 107 nets lay between 1.35 and 1.5 ns at ss on l11), and the limit is set back after it,
+# so that the round's report counts against the real limits.
+# SRAM read data are judged on the net's total capacitance. In run l12 line-buffer slice 3's
+# dout1[21] stood at 28.47 fF against 27.56 in sign-off and in this session's report_net
+# alike, yet the session's own capacitance check did not list it, and set_max_capacitance
+# on the SRAM outputs changed nothing in that check. So each read data net whose total
+# capacitance at any corner, read from report_net, is over 75% of the limit is buffered
+# beside its pin (34 of 448 pins on l12's final database).
 set electrical_margin 0.10
-set electrical_sram_margin 0.25
+set electrical_sram_fraction 0.75
 set electrical_slew_limit 1.5
 set electrical_sram_read_limit 0.02756
+set electrical_sram_active 0
 
 proc sram_outputs {} {
   return [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "direction == output"]
 }
 
-proc electrical_margins {margin sram_margin} {
-  set outputs [sram_outputs]
-  if {[llength $outputs] == 0} {
-    error "electrical: no SRAM outputs found"
+# total capacitance of a net at a corner in pF, the larger of its rise and fall figures
+proc net_total_capacitance {net corner} {
+  tee -variable ::electrical_net_report -quiet [list report_net -corner $corner -digits 6 [get_full_name $net]]
+  if {[regexp {Total capacitance: [0-9.eE+-]+-([0-9.eE+-]+)} $::electrical_net_report -> cap]
+      || [regexp {Total capacitance: ([0-9.eE+-]+)} $::electrical_net_report -> cap]} {
+    return $cap
   }
+  error "electrical: cannot read the total capacitance of [get_full_name $net] at $corner"
+}
+
+# SRAM read data pins whose net is over the fraction of the limit at some corner
+proc sram_reads_near_limit {fraction} {
+  set pins {}
+  foreach pin [sram_outputs] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [net_loads $net]] == 0} {
+      continue
+    }
+    foreach corner {ss tt ff} {
+      if {[net_total_capacitance $net $corner] > $fraction * $::electrical_sram_read_limit} {
+        lappend pins [get_full_name $pin]
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+proc electrical_margins {margin sram_active} {
   set_max_transition [expr {$::electrical_slew_limit * (1.0 - $margin)}] [current_design]
-  set_max_capacitance [expr {$::electrical_sram_read_limit * (1.0 - $sram_margin)}] $outputs
+  set ::electrical_sram_active $sram_active
 }
 
 proc electrical_repair {} {
   puts "electrical: pins over a limit before the margins, [llength [electrical_violators]]"
-  electrical_margins $::electrical_margin $::electrical_sram_margin
+  electrical_margins $::electrical_margin 1
   set pins [electrical_violators]
   puts "electrical: [llength $pins] pins over a slew or capacitance limit within the margins before the electrical repair"
   repair_sram_pins [without_clock_pins $pins]
@@ -309,7 +339,7 @@ proc electrical_repair {} {
     }
   }
   puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit within the margins after the electrical repair"
-  electrical_margins 0.0 0.0
+  electrical_margins 0.0 0
   puts "electrical: [llength [electrical_violators]] pins over a slew or capacitance limit after the electrical repair"
   set faults [connectivity_faults]
   if {[llength $faults] > 0} {
