@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S14 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L20 are faults of the layout, the flow and the own checks
-that the runs from f1 to l9 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L22 are faults of the layout, the flow and the own checks
+that the runs from f1 to l12 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -274,3 +274,13 @@ specification and of Ports and Registers.
      - medium
      - The registers beside the ports follow the loop, ordered towards the port (commit 75ffd11), and ``make signoff`` runs the chain rules on the signed-off database as the own check ``scan_chains``, with the missing-lockup fault in ``make own-check-faults``.
      - Run l11's placement: every chain rule passes, chains of 1,289 to 1,290 flops. The fault check fails as it must (``chain 0 passes from rclk0 to lclk ... without a lockup latch``)
+   * - L21
+     - Run l11's final database broke three limits by small amounts. The tree builder had hung two registers on inner nets of the ``lclk`` tree, nets that drive further clock buffers (``u_clocks.g_lane[3].u_lane_rd_rst.g_foreign.g_bit[0].u_sync.stage[1]_reg`` on ``clknet_3_2__leaf_lclk_spine_tap_14_out``, 0.121 pF of wire), 272.4 ps of slew at tt against 150. The electrical repair took each pin to its limit on the parasitics of its session, so after rerouting three pins of one 600 µm net were over 1.5 ns by 0.25 ps and the packet SRAM's ``dout1[19]`` was at 29.71 fF against 27.56.
+     - medium
+     - The second ECO round moves every register clock pin on such a net to the nearest clock buffer on it that clocks registers (``clock_balance::sinks_to_leaves``), and the electrical repair works 10% under the slew limit and 25% under the SRAM read data limit, leaves clock nets to the tree, and counts against the real limits after (commits 79bff94, d5eb62b).
+     - Run l12: the two pins moved, no clock pin over 150 ps at tt in sign-off; slew and capacitance as in Run l12 of the runs record
+   * - L22
+     - The second ECO round's ``shift`` session swaps ``test_clk`` padding cells after its estimate of the parasitics, and in run l12's first start the hold repair then stopped with EST-0104. With that mended, the session swapped seven padding cells in place and rerouted nothing: eco.tcl reroutes nets whose pins changed or whose cells moved, and a swapped cell keeps its pins and its place, so 14 ``test_clk`` nets kept wires ending at the old master's pins and sign-off found them open.
+     - high
+     - The shift session estimates again and reads the SPEF once more after the swaps (commit e2ec644), and both sessions of the second round add the nets of every cell whose master changed to the nets to reroute (``flow/eco_touched.tcl``, commit d5eb62b). The first round runs eco.tcl alone and has neither.
+     - Run l12: 222 nets of cells swapped in place rerouted in the ``func`` session and 12 in the ``shift`` session, no open net in sign-off
