@@ -225,9 +225,10 @@ budget against ``test_clk``.
 
 The scan stage balances the chains to 1,289 to 1,290 flip-flops and ends
 each one beside its ``test_so`` pin on the east edge, so a load takes
-1,290 shifts, 51.6 µs at 25 MHz (run l11, scan stage at commit 75ffd11; the
-own check ``scan_chains`` of ``make signoff`` prints the lengths of the
-signed-off database). Wherever a chain passes from
+1,290 shifts, 51.6 µs at 25 MHz (run l11, scan stage at commit 75ffd11,
+which release 1.2 keeps; the own check ``scan_chains`` of ``make signoff``
+printed the same lengths on release 1.2's final database). Release 1.1's
+chains hold up to 1,262 flip-flops (1,262 shifts, 50.5 µs). Wherever a chain passes from
 one clock tree to another it goes through a lockup latch
 (sky130_fd_sc_hd__dlxtn, open while the launching clock is low).
 
