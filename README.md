@@ -114,8 +114,11 @@ hand-off ran at d5eb62b on the same database.
 
 Run l13 repeats l12's second ECO round with the SRAM read data repair of
 commit 31caae5 (31 read data pins buffered beside the SRAM in its `func`
-session). It had not finished when these records were written, and none
-of its figures is used here.
+session) and ended clean (0 markers, 0 antenna nets). Sign-off's
+electrical and slack checks alone on it show no slew or capacitance pin
+over at any corner and setup +0.131 ns at ss (`runs/closure.rst`, Run
+l13); the other checks have not run on it, it is not a release, and none
+of its figures is used in the tables here.
 
 Continuous integration passes (run c26, commit 31caae5, in a clean clone
 with an empty home, 1,264 s in all; later commits change records,
