@@ -118,7 +118,9 @@ session) and ended clean (0 markers, 0 antenna nets). Sign-off's
 electrical and slack checks alone on it show no slew or capacitance pin
 over at any corner and setup +0.131 ns at ss (`runs/closure.rst`, Run
 l13); the other checks have not run on it, it is not a release, and none
-of its figures is used in the tables here.
+of its figures is used in the tables here. Its layout, drawn the same way
+from its GDS, is `doc/images/layout_l13.png`, and its worst paths per
+clock, mode and corner are in `doc/reports/worst_paths_l13.txt`.
 
 Continuous integration passes (run c26, commit 31caae5, in a clean clone
 with an empty home, 1,264 s in all; later commits change records,
@@ -130,32 +132,32 @@ and are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| lane symbols per lane clock | 16 | 16.00 | bench workload; 16 in release 1.2's record | met |
-| pixels per pclk | 2 | 2.00 | bench workload; 2 in release 1.2's record | met |
+| lane symbols per lane clock | 16 | 16.00 | bench workload, l12's sign-off at daf1b94 (release 1.2) | met |
+| pixels per pclk | 2 | 2.00 | bench workload, l12's sign-off at daf1b94 (release 1.2) | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.06 lclk worst of 202 sampled phases at each of depths 8, 16, 24; 10.38 derived | own test R1, e2ec644 (210-symbol lines) | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, e2ec644 | met |
 | lane skew tolerance | 4 x (`ELASTIC_DEPTH` - 4) symbols | aligned at 16, 48 and 80 symbols (depths 8, 16, 24) without overflow; 4 x `ELASTIC_DEPTH` + 40 and + 80 overflow, every held lane counting, and restart | own tests, e2ec644 | met |
 | minimum line length | 8 x `ELASTIC_DEPTH` + 16 symbols per lane | every alignment of 25 at 144 symbols, depth 16 | own test, e2ec644 | met |
 | starting utilization | 45% | 46.0% placed (44.2% at the floorplan in the frozen outline) | l11's placement, 75ffd11 | met |
 | placed cells | about 36,000 | 41,675 at placement (synthesis 38,398) | l11's placement, 75ffd11 | 16% over, see `runs/size.rst` |
-| setup at ss, routed, extracted | slack >= 0 | +0.129 ns; release 1.1: -0.411 ns | l12, release 1.2 | met |
-| hold at every corner, both modes | slack >= 0 | +0.072 ns worst (ff); release 1.1: +0.036 ns | l12, release 1.2 | met |
+| setup at ss, routed, extracted | slack >= 0 | +0.129 ns; release 1.1: -0.411 ns | l12, daf1b94 (release 1.2) | met |
+| hold at every corner, both modes | slack >= 0 | +0.072 ns worst (ff); release 1.1: +0.036 ns | l12, daf1b94 (release 1.2) | met |
 | skew at ss | 0.5 ns lanes, 0.8 ns others | 0.210 to 0.414 lanes, 0.267 pclk, 0.347 aclk, 0.534 lclk (own clock report, extracted at max); release 1.1: lclk 1.084 | l12, d5eb62b | met |
 | insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.545 to 2.980 lanes, 3.364 aclk, 3.326 pclk, 4.047 lclk, derated (own clock report, extracted); release 1.1: pclk 3.530, lclk 3.914 | l12, d5eb62b | open (lclk) |
-| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l12, release 1.2 | met |
-| clock-pin slew at tt | 150 ps | 135.65 ps worst of 10,324 pins; release 1.1: 189.4 ps on 36 | l12, release 1.2 | met |
-| slew and capacitance | Liberty and SDC limits | no slew miss; 2 capacitance misses on SRAM read data (28.47 fF at ss, 28.17 fF at tt, against 27.56); release 1.1: 297, 103 and 26 slew and 30 capacitance misses | l12, release 1.2 | open |
+| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l12, daf1b94 (release 1.2) | met |
+| clock-pin slew at tt | 150 ps | 135.65 ps worst of 10,324 pins; release 1.1: 189.4 ps on 36 | l12, daf1b94 (release 1.2) | met |
+| slew and capacitance | Liberty and SDC limits | no slew miss; 2 capacitance misses on SRAM read data (28.47 fF at ss, 28.17 fF at tt, against 27.56); release 1.1: 297, 103 and 26 slew and 30 capacitance misses | l12, daf1b94 (release 1.2) | open |
 | test_clk spread of domain means in shift | reported, no limit | 0.197 ns at ss (the own report holds it to 0.4 ns); release 1.1: 0.380 ns | l12, d5eb62b | met |
 | Gray bus delay and spread | 10 ns, 1.5 ns | 0.824 ns worst delay (line_write, ss) and 0.216 ns worst spread (pixel_count, ss), no hold cells, both corners | l12, d5eb62b | met |
-| static IR drop | 3% per rail | 1.76%; release 1.1: 1.74% on vccd1 and 1.48% on vssd1 | l12, release 1.2 | met |
+| static IR drop | 3% per rail | 1.76%; release 1.1: 1.74% on vccd1 and 1.48% on vssd1 | l12, daf1b94 (release 1.2) | met |
 | global route overflow | none | 0 | l11's global route, 75ffd11 | met |
 | detailed routing | clean | 0 markers and 0 antenna nets after the ECO's second round | l12, d5eb62b | met |
-| DRC | clean | no marker of the KLayout rules (density not checked) | l12, release 1.2 | met |
-| LVS | clean | clean, SRAMs as black boxes | l12, release 1.2 | met |
-| antennas | clean | no net over the ratio | l12, release 1.2 | met |
-| power at the workload | reported | 148.32 mW; release 1.1: 145.87 mW | l12, release 1.2 | reported |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l12, release 1.2; CI c26, 31caae5 | met |
-| coverage | 90% of lines and branches | 99.39% of lines, 98.69% of branches | l12, release 1.2; CI c26, 31caae5 | met |
+| DRC | clean | no marker of the KLayout rules (density not checked) | l12, daf1b94 (release 1.2) | met |
+| LVS | clean | clean, SRAMs as black boxes | l12, daf1b94 (release 1.2) | met |
+| antennas | clean | no net over the ratio | l12, daf1b94 (release 1.2) | met |
+| power at the workload | reported | 148.32 mW; release 1.1: 145.87 mW | l12, daf1b94 (release 1.2) | reported |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l12, daf1b94 (release 1.2); CI c26, 31caae5 | met |
+| coverage | 90% of lines and branches | 99.39% of lines, 98.69% of branches | l12, daf1b94 (release 1.2); CI c26, 31caae5 | met |
 
 The block is flat, so no flat-timing step across levels applies. The SDC
 sets no limit on clock-path slew, so no own clock-slew measurement is made.
