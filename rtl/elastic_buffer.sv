@@ -56,6 +56,7 @@ module elastic_buffer #(
   pointer_t              wr_gray_next;
   logic [DEPTH-1:0]      entry_clk;
   logic [DEPTH-1:0][35:0] entry;
+  logic [DEPTH-1:0]      entry_lap;
   logic                  reader_running;
 
   // a flop cleared by the reader's reset carries that reset to the writer
@@ -132,13 +133,14 @@ module elastic_buffer #(
       .gated_clk   (entry_clk[i])
     );
 
-    logic [35:0] stored;
+    logic [36:0] stored;
 
     always_ff @(posedge entry_clk[i]) begin
-      stored <= wr_word;
+      stored <= {wr_lap, wr_word};
     end
 
-    assign entry[i] = stored;
+    assign entry[i] = stored[35:0];
+    assign entry_lap[i] = stored[36];
   end
 
   // read side pointers
@@ -157,6 +159,8 @@ module elastic_buffer #(
   index_t   rd_index_delayed;
   logic     rd_lap_compared;
   index_t   rd_index_compared;
+  logic     available;
+  logic     overwritten;
   logic     pop;
 
   sync_gray #(.WIDTH(POINTER_WIDTH)) u_pointer_sync (
@@ -166,7 +170,12 @@ module elastic_buffer #(
     .gray_out (wr_gray_synced)
   );
 
-  assign pop = pop_enable && (wr_gray_synced != rd_gray) && !overflow;
+  // Each entry keeps the lap in which it was written. The seen write pointer lags the
+  // writer by a few words, so an entry that the writer has already overwritten is found
+  // by its lap, which then differs from the reader's.
+  assign available = wr_gray_synced != rd_gray;
+  assign overwritten = available && (entry_lap[rd_index] != rd_lap);
+  assign pop = pop_enable && available && !overwritten && !overflow;
 
   always_comb begin
     rd_lap_next   = rd_lap;
@@ -225,7 +234,7 @@ module elastic_buffer #(
     end
   end
 
-  // overflow when the seen occupancy reaches DEPTH
+  // overflow when the seen occupancy reaches DEPTH or an unread entry was overwritten
   logic overflow_seen;
 
   assign overflow_seen = (wr_lap_decoded != rd_lap_compared) ? (wr_index_decoded >= rd_index_compared) : (wr_index_decoded < rd_index_compared);
@@ -236,7 +245,7 @@ module elastic_buffer #(
       overflow_count <= '0;
       lane_up        <= 1'b0;
     end else begin
-      overflow <= overflow_seen && !overflow;
+      overflow <= (overflow_seen || overwritten) && !overflow;
       if (overflow && overflow_count != 16'hffff) begin
         overflow_count <= overflow_count + 16'd1;
       end

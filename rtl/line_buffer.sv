@@ -220,15 +220,26 @@ module line_buffer (
     .dst_loaded ()
   );
 
+  logic       realign_seen_q;
+  logic [9:0] realign_write_q;
+  logic [9:0] realign_distance;
+  logic       frame_end_later;
+
   assign frame_end_arrived = frame_end_toggle_rd != frame_end_seen_q;
   assign frame_end_distance = frame_end_rd - read_address_q;
   assign write_distance = write_binary_rd - read_address_q;
+  assign realign_distance = realign_write_q - read_address_q;
+  assign frame_end_later = realign_seen_q && (frame_end_distance > realign_distance) &&
+                           (frame_end_distance <= write_distance);
 
   // discard
   // The window opens at realign and stays open up to the first read request of the next
   // frame, so that a frame end address that arrives after realign is still taken. The
-  // address is taken only while it lies between the read address and the write pointer,
-  // and not in the cycle in which it arrives, whose ahead flag is still the old address's.
+  // address is taken only while it lies between the read address and the write pointer
+  // seen at realign, because the end of a frame whose lines are written after realign
+  // can arrive before its first read, as with a single active line. Such an address is
+  // kept for the next realign. It is not taken in the cycle in which it arrives, whose
+  // ahead flag is still the old address's.
   assign jump = discard_open_q & frame_end_new_q & frame_end_ahead_q & ~frame_end_arrived;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -237,12 +248,19 @@ module line_buffer (
       frame_end_new_q <= 1'b0;
       frame_end_ahead_q <= 1'b0;
       discard_open_q <= 1'b1;
+      realign_seen_q <= 1'b0;
+      realign_write_q <= '0;
     end else begin
       frame_end_seen_q <= frame_end_toggle_rd;
-      frame_end_ahead_q <= frame_end_distance <= write_distance;
+      frame_end_ahead_q <= (frame_end_distance <= write_distance) &&
+                           (!realign_seen_q || frame_end_distance <= realign_distance);
+      if (realign) begin
+        realign_seen_q <= 1'b1;
+        realign_write_q <= write_binary_rd;
+      end
       if (frame_end_arrived) begin
         frame_end_new_q <= 1'b1;
-      end else if (jump || (discard_open_q && rd_request)) begin
+      end else if (jump || (discard_open_q && rd_request && !frame_end_later)) begin
         frame_end_new_q <= 1'b0;
       end
       if (realign) begin
