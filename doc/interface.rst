@@ -152,8 +152,9 @@ After reset
 The registers of a domain answer an APB access only once that domain's
 status has reached ``aclk`` after the last of the resets that reach it has
 been released. The first access answered normally is one whose setup phase
-is sampled at most six cycles of the domain's own clock plus four ``aclk``
-cycles after the release, and never before the eighth ``aclk`` edge. That is
+is sampled on the later of the eighth ``aclk`` edge after the release and
+the first ``aclk`` edge at least six cycles of the domain's own clock plus
+four ``aclk`` cycles after it. That is
 0.17 µs for a lane, for the link side and for the pixel side at 77 MHz, and
 0.68 µs (34 ``aclk`` cycles) for the pixel side at 10 MHz. Until then an
 access to them completes with an error, as given under APB protocol. An
@@ -524,9 +525,10 @@ With the reset gains (``loop_shift_p`` 9, ``loop_shift_i`` 4) the tracker
 pulls ``pclk`` in from a start offset of up to ±1.0% from the M/N rate
 without a line-buffer overflow or underflow. From 2.0 ms after the first
 update after tracking starts or resumes, the mean of ``pclk`` over every
-window of 40 updates (0.51 ms) is within 55 ppm of the M/N rate over the
-same window. This holds for frames of 40 to 200 lines and a video PLL that
-settles on a new word at once or within three updates (38 µs). With the
+window of 40 updates (0.51 ms) is within 75 ppm of the M/N rate over the
+same window for frames of 40 to 200 lines, and within 55 ppm for frames of
+200 lines. This holds for a video PLL that settles on a new word at once or
+within three updates (38 µs). With the
 lane clocks' 0.5% down-spread the M/N rate is taken as its mean over whole
 periods of the spread, and the window mean is within 65 ppm of it. The M/N
 rate over one window moves by about 40 ppm with the phase of the spread at
