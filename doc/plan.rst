@@ -31,8 +31,8 @@ word is captured in an input register. Four 8b/10b decoders with running
 disparity, the descrambler and the marker detection (BS, SR, code and
 disparity errors) sit between the input register and the buffer entry, so a
 word is in the buffer one lane clock after it is captured. An entry holds 36
-bits, four symbols of eight data bits and a K flag, and has its own clock
-gate. The write pointer is loaded in Gray code on the write edge beside the
+bits, four symbols of eight data bits and a K flag, with the lap bit of the
+write pointer beside them, and has its own clock gate. The write pointer is loaded in Gray code on the write edge beside the
 storage. For a depth that is not a power of two the pointer runs over the
 middle 2 × ``ELASTIC_DEPTH`` codes of the next larger reflected Gray code, so
 that the wrap also changes one bit. Code and disparity errors are counted in
@@ -43,7 +43,11 @@ storage. It contains the two-stage synchronizer of the Gray write pointer,
 the occupancy and overflow logic, the read pointer, a 16-to-1 read mux, a
 36-bit read register and one transport register toward the deskew. An
 overflow, an occupancy that would exceed ``ELASTIC_DEPTH``, sets the read
-pointer to the synchronized write pointer and is counted.
+pointer to the synchronized write pointer and is counted. The synchronized
+pointer lags the writer by up to three ``lclk`` cycles, so an overflow is
+also taken when the entry at the read pointer, shown written by that
+pointer, holds a lap bit other than the reader's. That entry has been
+overwritten, and it is not read.
 
 Deskew
 ~~~~~~
@@ -135,8 +139,11 @@ that point as the frame end address. A ``cdc_handshake`` carries it to
 jumps to the frame end address, so the discard takes one cycle, and the words
 of the next frame that are already written stay in the buffer. An address
 that arrives after that instant is still taken up to the first read of the
-next frame, and an address that does not lie between the read address and
-the synchronized write pointer is never taken. Before the first output frame
+next frame. An address is taken only while it lies between the read
+address and the write pointer seen at the start of the output's vertical
+blanking. An address beyond that pointer ends a frame whose lines were
+written after that instant, as in a frame of one active line, and it is
+kept for the next vertical blanking. Before the first output frame
 start the read address follows every frame end address, so the buffer keeps
 only the frame being written.
 
