@@ -83,7 +83,8 @@ l10      cc40a4a   sign-off (GDS)  -0.352    -1.501   0.086  0         124    n/
 l11      75ffd11   sign-off (GDS)  +0.145    0.00     0.072  0         0      2,525,254   44,363  n/r     Run l11, the layout of the mended RTL
 l12a     e2ec644   sign-off (part) +0.131    0.00     0.072  n/a       n/r    n/r         n/r     2,175 s  Run l12, the second ECO round again
 l12      d5eb62b   sign-off (GDS)  +0.129    0.00     0.072  n/a       0      n/r         n/r     3,435 s  Sign-off of run l12 (release 1.2)
-l13      31caae5   sign-off (part) +0.131    0.00     0.073  n/a       0      n/r         n/r     7,182 s  Run l13
+l13      31caae5   ECO (second)    +0.131    0.00     0.073  n/a       0      n/r         n/r     7,182 s  Run l13
+l13s     48631c1   sign-off (GDS)  +0.131    0.00     0.073  n/a       0      578,826     n/r     1,799 s  Sign-off of run l13 (release 1.3)
 c25      e2ec644   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,110 s (continuous integration)
 c26      31caae5   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,264 s (continuous integration)
 c24      1c1b49c   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,043 s (continuous integration)
@@ -106,7 +107,9 @@ l12a's slack and hold are from a sign-off run of some checks, l12's from
 its recording sign-off run at daf1b94 (release 1.2); their time is the
 round's. Run l13's slack and hold are from a sign-off run of the
 electrical and slack checks only, and its DRC column counts the router's
-markers. TD:
+markers. Run l13s is the recording sign-off run on l13's final database
+(release 1.3), whose DRC column counts the sign-off deck's markers and
+whose area is the sign-off cell area. TD:
 timing-driven global placement with repair, the others plain global
 placement as in continuous integration. Runs p1 and p2 used the RTL and
 netlist of their day, p3 the same RTL as p2. Run c2 is a whole

@@ -25,43 +25,52 @@ The timing-driven placement of run l11 (commit 75ffd11, the mended RTL),
 which run l12 (release 1.2) took, drawn the same way in its place stage:
 the same arrangement, with 41,675 cells at 46% utilization.
 
-![Routed layout of release 1.2](doc/images/layout_l12.png)
+![Routed layout of release 1.3](doc/images/layout_l13.png)
 
-The layout of release 1.2, run l12 (the placement above, first ECO round
-at 75ffd11, second ECO round at d5eb62b, sign-off at daf1b94), drawn from
+The layout of release 1.3, run l13 (the placement above, first ECO round
+at 75ffd11, second ECO round at 31caae5, sign-off at 48631c1), drawn from
 its GDS by `scripts/layout_picture.py` (`make layout-picture`): met1 to met4
 signal wiring with the met4 and met5 power straps. Its worst paths per
-clock, mode and corner are in `doc/reports/worst_paths_l12.txt`. Release
-1.1's layout (run l6) is `doc/images/layout.png`, with its worst paths in
-`doc/reports/worst_paths.txt` and its hand-off checks in
-`doc/reports/handoff_checks.txt`; runs l10 and l11, which are not
-releases, have pictures and excerpts of their own beside them.
+clock, mode and corner are in `doc/reports/worst_paths_l13.txt`, and its
+hand-off checks in `doc/reports/handoff_checks.txt`. Release 1.2's layout
+(run l12) is `doc/images/layout_l12.png` with
+`doc/reports/worst_paths_l12.txt`, and release 1.1's (run l6) is
+`doc/images/layout.png` with `doc/reports/worst_paths.txt`; runs l10 and
+l11, which are not releases, have pictures and excerpts of their own
+beside them.
 
 ## Status
 
-**Release 1.2** (local tag `v1.2`) is the layout of run l12, recorded by
-the sign-off run at commit daf1b94 (`runs/signoff.csv`). It holds the RTL
-of `main`, in which four function faults of release 1.1 are mended, each a
-row of the design review with a test that fails without the fix (rows S11
-to S14): the deskew search aligns lanes skewed by up to 4 x
-(`ELASTIC_DEPTH` - 4) symbols and lets a lane held beyond its buffer
-overflow and restart the search, with a minimum line length of 8 x
-`ELASTIC_DEPTH` + 16 symbol times per lane; the timing generator holds its
-attributes from each output frame start; an MSA with Nvid = 0 leaves the
-tracker's ratio in use; and the line buffer's discard at the output's
-vertical blanking jumps to the old frame's last word and keeps the next
-frame's words. **Release 1.1 carries these four faults.**
+**Release 1.3** (local tag `v1.3`) is the layout of run l13, recorded by
+the sign-off run at commit 48631c1 (`runs/signoff.csv`). The `signoff`
+command ends
 
-Release 1.2 is **not signed off**: the `signoff` command ends
+    SIGNOFF PASS edp_rx: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
 
-    SIGNOFF OPEN edp_rx (not signed off): 28 passed; open: electrical;
-    not applicable: frozen, rebuilt, levels, faults, record
+One of the project's own checks, the clock report, fails on `lclk`
+insertion delay, 4.047 ns against 3.5 (row `clock_report` in
+`signoff/pending`), so the block is **not signed off**. The table of open
+items below gives its figure and the attempts made.
 
-with two SRAM read data pins over their capacitance limit under the
-pending row `edp_rx:electrical`, and one of the project's own checks, the
-clock report, failing on `lclk` insertion delay (row `clock_report`).
-What is open, with its figure and the attempts made, is in the table
-below; the integrator should read it before using the views.
+Release 1.3 holds the RTL of release 1.2. Two function faults of that RTL
+are mended on `main` since, each a row of the design review with a test
+that fails without the fix (rows S15 and S16): the line buffer no longer
+discards the only active line of a one-line frame, and the elastic buffer
+counts an entry overwritten just before it is read as an overflow, which
+restarts the deskew search. **Releases 1.1 to 1.3 carry these two
+faults.** Run l14, the layout of the mended RTL from an empty build
+folder, has not finished (`runs/closure.rst`, Run l14).
+
+Release 1.2 holds four mends of release 1.1's RTL (rows S11 to S14): the
+deskew search aligns lanes skewed by up to 4 x (`ELASTIC_DEPTH` - 4)
+symbols and lets a lane held beyond its buffer overflow and restart the
+search, with a minimum line length of 8 x `ELASTIC_DEPTH` + 16 symbol
+times per lane; the timing generator holds its attributes from each output
+frame start; an MSA with Nvid = 0 leaves the tracker's ratio in use; and
+the line buffer's discard at the output's vertical blanking jumps to the
+old frame's last word and keeps the next frame's words. **Release 1.1
+carries these four faults.**
 
 Its scan chains hold 1,289 to 1,290 flip-flops, so a load takes 1,290
 shifts, 51.6 us at 25 MHz (integration notes, section Test). Release 1.1's
@@ -73,54 +82,42 @@ S6 to S10 before release 1.1 (a reset of `pix_rst_n` alone no longer
 raises `line_buffer_error`, a packet that loses its SE is dropped and
 counted, an MSA whose three copies of Mvid disagree is dropped and counted,
 and the M/N tracker pulls `pclk` in from 1% within 2.0 ms with short carry
-chains) and rows S11 to S14 after it. The netlist has 38,398 cells after
-scan replacement (run l11) against 36,354 at freeze, and the floorplan
-keeps the frozen outline, a die of 4,641.40 x 1,177.76 um (5,466,455 um2)
-with a core of 4,621.16 x 1,156.00 um.
+chains), rows S11 to S14 after it and rows S15 and S16 after release 1.3.
+The netlist of release 1.3 has 38,398 cells after scan replacement (run
+l11) against 36,354 at freeze, and the floorplan keeps the frozen outline,
+a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
+1,156.00 um.
 
-Run l12 is run l11's build folder taken again through the second ECO round
+Run l13 is run l11's build folder taken again through the second ECO round
 and the GDS: l11 is `make gds NUM_THREADS=8 ROUTE_THREADS=12` from an empty
 build folder in a clone of commit 75ffd11 (placement of 41,675 cells at 46%
-utilization, chains, trees, routing and the first ECO round), and l12's
-second round ran with the flow of d5eb62b, in its third start: the first
-(79bff94) stopped in its `shift` session with EST-0104, the second
-(e2ec644) left 14 `test_clk` nets open, because cells swapped in place kept
-their old wires (design review rows L21 and L22; `runs/closure.rst`,
-sections Run l11, Sign-off of run l11 and Run l12, the second ECO round
-again). The recording sign-off run read l12's final database and GDS in a
-clone of daf1b94, whose flow files equal d5eb62b's; the own checks and the
-hand-off ran at d5eb62b on the same database.
+utilization, chains, trees, routing and the first ECO round), and l13's
+second round ran with the flow of 31caae5, which buffers every SRAM read
+data net over 75% of its capacitance limit (31 pins). Run l12 (release
+1.2) was the same round at d5eb62b and left two of those pins over their
+limit (`runs/closure.rst`, sections Run l12, Run l13 and Sign-off of run
+l13). The recording sign-off run read l13's final database and GDS in a
+clone of 48631c1, whose flow files equal 31caae5's; the own checks and
+the hand-off ran there on the same database.
 
-- Closed in release 1.2 (run l12, recorded at daf1b94): setup at every
-  corner (+0.129 ns at ss) and hold in both modes (+0.072 ns at ff),
+- Closed in release 1.3 (run l13, recorded at 48631c1): setup at every
+  corner (+0.131 ns at ss) and hold in both modes (+0.073 ns at ff),
   routing (0 markers, no open), antennas, DRC (KLayout rules; density is
   not checked by the command), LVS (SRAMs as black boxes), clock-pin slew
-  (worst 135.65 ps at tt against 150) and port skew, slew at every corner,
-  `constrained` and `exceptions`, crossings, equivalence, the power grid
-  and IR drop (1.76%), power (148.32 mW), parasitics, corners, structure,
-  RTL and gate-level simulation, bench, coverage and mutants; in the own
-  checks the lane trees, `lclk`, `pclk` and `aclk` skew, `pclk` and `aclk`
-  insertion, the `test_clk` spread in shift (0.197 ns), the Gray bus
-  report, the scan shift simulation, the chain rules, the reset simulation
-  and all four hand-off checks.
-- Open in release 1.2 (same run): capacitance on 2 SRAM read data pins
-  (28.47 fF at ss and 28.17 fF at tt against 27.56) and `lclk` insertion
-  delay 4.047 ns against 3.5.
+  (worst 135.65 ps at tt against 150) and port skew, slew and capacitance
+  at every corner, `constrained` and `exceptions`, crossings, equivalence,
+  the power grid and IR drop (1.76%), power (148.32 mW), parasitics,
+  corners, structure, RTL and gate-level simulation, bench, coverage and
+  mutants; in the own checks the lane trees, `lclk`, `pclk` and `aclk`
+  skew, `pclk` and `aclk` insertion, the `test_clk` spread in shift
+  (0.201 ns), the Gray bus report, the scan shift simulation, the chain
+  rules, the reset simulation and all four hand-off checks.
+- Open in release 1.3 (same run): `lclk` insertion delay 4.047 ns against
+  3.5.
 
-| open item | figure, release 1.2 (run l12, recorded at daf1b94) | pending row | attempts (record in `runs/`) | limiting cause |
+| open item | figure, release 1.3 (run l13, recorded at 48631c1) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
-| capacitance of SRAM read data | `u_line_buffer.g_slice[3].u_sram.u_macro/dout1[21]` 28.47 fF at ss, `u_line_buffer.g_slice[0].u_sram.u_macro/dout1[23]` 28.17 fF at tt, against 27.56; no slew miss at any corner | `edp_rx:electrical` | release 1.1 had 297 slew and 30 capacitance misses at ss; fitted wire model and 800 um net splitting (L1); the ECO's repair_design (l1, l5); a second ECO round (l6); an electrical repair on extracted parasitics (l10: 39 slew misses; l11: 3 slew, 1 capacitance); the repair 10% under the slew limit (l12, row L21: no slew miss); SRAM read data judged on `report_net` and buffered above 75% of the limit (commit 31caae5, run l13, not finished) | the ECO session's own capacitance check did not list these pins, which stood over the limit on the first round's database |
-| `lclk` insertion delay | 4.047 ns at ss against 3.5 (earliest register 3.513 ns); `lclk` skew 0.534 ns passes | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at 1.0 ohm/um (c0); H-trees (ht1, ht2); the tree at 1.83 ohm/um (l9); the taps balanced again on extracted parasitics (l10: 4.196 ns; l11: 4.051; l12: 4.047) | the mux2_2 (0.41 ns), the spine and three builder levels below each tap (1.5 ns); only a new tree changes it |
-
-Run l13 repeats l12's second ECO round with the SRAM read data repair of
-commit 31caae5 (31 read data pins buffered beside the SRAM in its `func`
-session) and ended clean (0 markers, 0 antenna nets). Sign-off's
-electrical and slack checks alone on it show no slew or capacitance pin
-over at any corner and setup +0.131 ns at ss (`runs/closure.rst`, Run
-l13); the other checks have not run on it, it is not a release, and none
-of its figures is used in the tables here. Its layout, drawn the same way
-from its GDS, is `doc/images/layout_l13.png`, and its worst paths per
-clock, mode and corner are in `doc/reports/worst_paths_l13.txt`.
+| `lclk` insertion delay | 4.047 ns at ss against 3.5 (earliest register 3.513 ns); `lclk` skew 0.534 ns passes | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at 1.0 ohm/um (c0); H-trees (ht1, ht2); the tree at 1.83 ohm/um (l9); the taps balanced again on extracted parasitics (l10: 4.196 ns; l11: 4.051; l12 and l13: 4.047) | the mux2_2 (0.41 ns), the spine and three builder levels below each tap (1.5 ns); only a new tree changes it |
 
 Continuous integration passes (run c26, commit 31caae5, in a clean clone
 with an empty home, 1,264 s in all; later commits change records,
@@ -132,32 +129,32 @@ and are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| lane symbols per lane clock | 16 | 16.00 | bench workload, l12's sign-off at daf1b94 (release 1.2) | met |
-| pixels per pclk | 2 | 2.00 | bench workload, l12's sign-off at daf1b94 (release 1.2) | met |
+| lane symbols per lane clock | 16 | 16.00 | bench workload, l13's sign-off at 48631c1 (release 1.3) | met |
+| pixels per pclk | 2 | 2.00 | bench workload, l13's sign-off at 48631c1 (release 1.3) | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.06 lclk worst of 202 sampled phases at each of depths 8, 16, 24; 10.38 derived | own test R1, e2ec644 (210-symbol lines) | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, e2ec644 | met |
 | lane skew tolerance | 4 x (`ELASTIC_DEPTH` - 4) symbols | aligned at 16, 48 and 80 symbols (depths 8, 16, 24) without overflow; 4 x `ELASTIC_DEPTH` + 40 and + 80 overflow, every held lane counting, and restart | own tests, e2ec644 | met |
 | minimum line length | 8 x `ELASTIC_DEPTH` + 16 symbols per lane | every alignment of 25 at 144 symbols, depth 16 | own test, e2ec644 | met |
 | starting utilization | 45% | 46.0% placed (44.2% at the floorplan in the frozen outline) | l11's placement, 75ffd11 | met |
 | placed cells | about 36,000 | 41,675 at placement (synthesis 38,398) | l11's placement, 75ffd11 | 16% over, see `runs/size.rst` |
-| setup at ss, routed, extracted | slack >= 0 | +0.129 ns; release 1.1: -0.411 ns | l12, daf1b94 (release 1.2) | met |
-| hold at every corner, both modes | slack >= 0 | +0.072 ns worst (ff); release 1.1: +0.036 ns | l12, daf1b94 (release 1.2) | met |
-| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.210 to 0.414 lanes, 0.267 pclk, 0.347 aclk, 0.534 lclk (own clock report, extracted at max); release 1.1: lclk 1.084 | l12, d5eb62b | met |
-| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.545 to 2.980 lanes, 3.364 aclk, 3.326 pclk, 4.047 lclk, derated (own clock report, extracted); release 1.1: pclk 3.530, lclk 3.914 | l12, d5eb62b | open (lclk) |
-| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l12, daf1b94 (release 1.2) | met |
-| clock-pin slew at tt | 150 ps | 135.65 ps worst of 10,324 pins; release 1.1: 189.4 ps on 36 | l12, daf1b94 (release 1.2) | met |
-| slew and capacitance | Liberty and SDC limits | no slew miss; 2 capacitance misses on SRAM read data (28.47 fF at ss, 28.17 fF at tt, against 27.56); release 1.1: 297, 103 and 26 slew and 30 capacitance misses | l12, daf1b94 (release 1.2) | open |
-| test_clk spread of domain means in shift | reported, no limit | 0.197 ns at ss (the own report holds it to 0.4 ns); release 1.1: 0.380 ns | l12, d5eb62b | met |
-| Gray bus delay and spread | 10 ns, 1.5 ns | 0.824 ns worst delay (line_write, ss) and 0.216 ns worst spread (pixel_count, ss), no hold cells, both corners | l12, d5eb62b | met |
-| static IR drop | 3% per rail | 1.76%; release 1.1: 1.74% on vccd1 and 1.48% on vssd1 | l12, daf1b94 (release 1.2) | met |
+| setup at ss, routed, extracted | slack >= 0 | +0.131 ns; release 1.2: +0.129 ns; release 1.1: -0.411 ns | l13, 48631c1 (release 1.3) | met |
+| hold at every corner, both modes | slack >= 0 | +0.073 ns worst (ff); release 1.1: +0.036 ns | l13, 48631c1 (release 1.3) | met |
+| skew at ss | 0.5 ns lanes, 0.8 ns others | 0.209 to 0.414 lanes, 0.265 pclk, 0.349 aclk, 0.534 lclk (own clock report, extracted at max); release 1.1: lclk 1.084 | l13, 48631c1 (release 1.3) | met |
+| insertion delay at ss | 3.0 ns lanes, 3.5 ns others | 2.545 to 2.979 lanes, 3.360 aclk, 3.330 pclk, 4.047 lclk, derated (own clock report, extracted); release 1.1: pclk 3.530, lclk 3.914 | l13, 48631c1 (release 1.3) | open (lclk) |
+| port skew (sign-off `clocks`) | 0.5 ns pclk, 0.6 ns aclk, 1.2 ns test_clk | within the limits | l13, 48631c1 (release 1.3) | met |
+| clock-pin slew at tt | 150 ps | 135.65 ps worst of 10,324 pins; release 1.1: 189.4 ps on 36 | l13, 48631c1 (release 1.3) | met |
+| slew and capacitance | Liberty and SDC limits | no slew or capacitance miss at any corner; release 1.2: 2 capacitance misses on SRAM read data; release 1.1: 297, 103 and 26 slew and 30 capacitance misses | l13, 48631c1 (release 1.3) | met |
+| test_clk spread of domain means in shift | reported, no limit | 0.201 ns at ss (the own report holds it to 0.4 ns); release 1.1: 0.380 ns | l13, 48631c1 (release 1.3) | met |
+| Gray bus delay and spread | 10 ns, 1.5 ns | 0.824 ns worst delay (line_write, ss) and 0.219 ns worst spread (pixel_count, ss), no hold cells, both corners | l13, 48631c1 (release 1.3) | met |
+| static IR drop | 3% per rail | 1.76% on vccd1 and 1.53% on vssd1; release 1.1: 1.74% and 1.48% | l13, 48631c1 (release 1.3) | met |
 | global route overflow | none | 0 | l11's global route, 75ffd11 | met |
-| detailed routing | clean | 0 markers and 0 antenna nets after the ECO's second round | l12, d5eb62b | met |
-| DRC | clean | no marker of the KLayout rules (density not checked) | l12, daf1b94 (release 1.2) | met |
-| LVS | clean | clean, SRAMs as black boxes | l12, daf1b94 (release 1.2) | met |
-| antennas | clean | no net over the ratio | l12, daf1b94 (release 1.2) | met |
-| power at the workload | reported | 148.32 mW; release 1.1: 145.87 mW | l12, daf1b94 (release 1.2) | reported |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l12, daf1b94 (release 1.2); CI c26, 31caae5 | met |
-| coverage | 90% of lines and branches | 99.39% of lines, 98.69% of branches | l12, daf1b94 (release 1.2); CI c26, 31caae5 | met |
+| detailed routing | clean | 0 markers and 0 antenna nets after the ECO's second round | l13, 31caae5 | met |
+| DRC | clean | no marker of the KLayout rules (density not checked) | l13, 48631c1 (release 1.3) | met |
+| LVS | clean | clean, SRAMs as black boxes | l13, 48631c1 (release 1.3) | met |
+| antennas | clean | no net over the ratio | l13, 48631c1 (release 1.3) | met |
+| power at the workload | reported | 148.32 mW; release 1.1: 145.87 mW | l13, 48631c1 (release 1.3) | reported |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | l13, 48631c1 (release 1.3) | met |
+| coverage | 90% of lines and branches | 99.39% of lines, 98.69% of branches | l13, 48631c1 (release 1.3) | met |
 
 The block is flat, so no flat-timing step across levels applies. The SDC
 sets no limit on clock-path slew, so no own clock-slew measurement is made.
