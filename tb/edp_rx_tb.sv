@@ -195,6 +195,24 @@ module edp_rx_tb;
     return format;
   endfunction
 
+  // one active line a frame, 350.6 symbol times a line
+  function automatic video_format_t one_line_format();
+    video_format_t format;
+    format.htotal = 200;
+    format.hstart = 24;
+    format.hwidth = 160;
+    format.hsw = 8;
+    format.hsp = 0;
+    format.vtotal = 12;
+    format.vstart = 3;
+    format.vheight = 1;
+    format.vsw = 2;
+    format.vsp = 0;
+    format.mvid = 18690;
+    format.nvid = 32768;
+    return format;
+  endfunction
+
   video_format_t format;
 
   function automatic realtime line_time();
@@ -754,6 +772,81 @@ module edp_rx_tb;
     start_without_msa(2);
     start_without_msa(4);
     start_without_msa(3, 26);
+    one_line_frames(one_line_format(), 4);
+    one_line_frames(wide_one_line_format(), 3);
+  endtask
+
+  function automatic video_format_t wide_one_line_format();
+    video_format_t wide = one_line_format();
+    wide.htotal = 272;
+    wide.hstart = 32;
+    wide.hwidth = 232;
+    wide.vtotal = 6;
+    wide.vstart = 2;
+    wide.vsw = 1;
+    return wide;
+  endfunction
+
+  // After all resets the stream carries one active line a frame. That frame's end reaches the
+  // pixel side before the output reads its line, and every pixel of the line must still be shown.
+  task automatic one_line_frames(input video_format_t timing, input int frames);
+    string what = $sformatf("one-line frames of %0d x %0d", timing.hwidth, timing.vtotal);
+    realtime limit;
+    longint checked;
+    int frame;
+    int first;
+    int starts;
+    unlock_checker();
+    source.sr_all = 1;
+    {rx_rst_n, link_rst_n, apb_presetn, pix_rst_n} = '0;
+    #(RESET_LENGTH);
+
+    // the new format begins with the next frame, and the resets end with it
+    frame = source.frame;
+    source.next_format = timing;
+    source.next_format_frame = frame;
+    format = timing;
+    compare_from_frame = frame + 1;
+    while (source.frame == frame)
+      @(posedge lclk);
+    {rx_rst_n, link_rst_n, apb_presetn, pix_rst_n} = '1;
+    starts = frame_starts;
+    limit = $realtime + 4 * format.vtotal * line_time();
+    while (frame_starts == starts) begin
+      @(posedge pclk);
+      if ($realtime > limit)
+        fail($sformatf("%s: no output frame start", what));
+    end
+    source.sr_all = 0;
+    first = current_frame;
+    if (first < frame + 1 || first > frame + 2)
+      fail($sformatf("%s: frame %0d shown first, expected frame %0d or %0d", what, first, frame + 1, frame + 2));
+    wait_frame_checked(first, what);
+
+    // every pixel of the next frames, counted
+    checked = pixels_checked;
+    wait_frame_checked(first + frames, what);
+    if (pixels_checked - checked != longint'(frames) * timing.hwidth)
+      fail($sformatf("%s: %0d pixels checked in %0d frames, expected %0d", what, pixels_checked - checked, frames,
+                     frames * timing.hwidth));
+    expect_register(REG_PIXEL_STATUS, 32'hffff0000, 32'd0, {what, ", underflows"});
+    expect_register(REG_VIDEO_ERRORS, 32'hffffffff, 32'd0, {what, ", VIDEO_ERRORS"});
+    expect_register(REG_IRQ_STATUS, 32'h10, 32'h0, {what, ", line_buffer_error"});
+
+    // A hidden FS writes extra words after one frame's line. They are discarded only at the
+    // next output vertical blanking, with the frame end address that arrived before the line was read.
+    frame = source.frame + 1;
+    source.hide_fs_frame = frame;
+    source.hide_fs_line = 0;
+    source.hide_fs_unit = 1;
+    wait_frame_checked(frame - 1, what);
+    compare_from_frame = frame + 1;
+    checked = pixels_checked;
+    wait_frame_checked(frame + 2, {what, ", frames after a hidden FS"});
+    if (pixels_checked - checked != 2 * timing.hwidth)
+      fail($sformatf("%s: %0d pixels checked in the two frames after a hidden FS, expected %0d", what,
+                     pixels_checked - checked, 2 * timing.hwidth));
+    expect_register(REG_PIXEL_STATUS, 32'hffff0000, 32'd0, {what, ", underflows after a hidden FS"});
   endtask
 
   // After all resets the MSAs of the first frames are lost, and those frames are written while
