@@ -44,7 +44,12 @@ run                        checks
                            two and with four lost: the first frame shown must be bit-exact from its first
                            pixel, with no underflow. Last, 160 × 26 pixels (520 words) in 200 × 30 frames
                            whose first three MSAs are lost: the third frame must overflow the 512-word line
-                           buffer by exactly 8 words.
+                           buffer by exactly 8 words. After all resets again the stream has one active line a
+                           frame (160 pixels in 200 × 12 frames, then 232 pixels in 272 × 6 frames). The first
+                           frame shown and the next four, then three, frames must be bit-exact with
+                           ``Hwidth`` pixels checked in each, ``underflow_count`` and ``VIDEO_ERRORS`` at 0
+                           and ``line_buffer_error`` clear. A hidden FS then writes extra words after one
+                           frame's line, and the two frames after it must be bit-exact.
 ``+test=bs_errors``        BS and SR corrupted on each lane, one lane held in reset, and one lane slipped by
                            one symbol: no overflow on the other lanes, realignment within two lines, and
                            bit-exact pixels outside the damaged lines. In twelve frames lane 1 then loses
@@ -308,6 +313,14 @@ The following weaknesses are known and not yet covered or fixed.
   ``line_buffer_error`` at start-up. A single vertical blanking line after
   an overflow, and a frame end address that reaches ``pclk`` in exactly the
   cycle of the next frame's first read, are not run.
+- One-line frames are run only from all resets, with ``pclk`` at the
+  stream's rate and at the default ``ELASTIC_DEPTH`` of 16. A change to a
+  one-line timing by an MSA, a ``pclk`` off the stream's rate and depth 24
+  are not run with them. A line buffer that keeps every frame end address
+  that arrives in the discard window, not only one that lies within the
+  synchronized write pointer, passes all twelve runs at commit 9e24b1e,
+  because in every run the next frame's end address replaces the kept one
+  before the next output vertical blanking.
 - When an MSA changes ``Htotal`` to a shorter line, the frame lock that
   places the next output frame cuts the running frame's last active lines,
   because the input's lines are already the shorter ones.
@@ -348,7 +361,10 @@ The following weaknesses are known and not yet covered or fixed.
   ``+test=tracker`` alone took 21 s and ``+test=frame_lock`` 2.6 s. The
   second small step and the shorter first one together add 11 µs of
   simulated time to ``+test=frame_lock`` (331 µs against 320 µs at commit
-  f853876). The total at f853876 was not measured.
+  f853876). The total at f853876 was not measured. At commit 9e24b1e the
+  bench check gave 23.1 s of simulation for the twelve runs together
+  (``-j 3``, load average 4 to 7), with ``+test=resets_together`` at 2.9 s
+  for 971 µs simulated, 306 µs of them the one-line frames.
 - The BS latency bound is derived by counting registers in the block
   specification, section BS latency, and the sampled worst case holds one
   ``lclk`` cycle more than that count without metastability. The cycle is
