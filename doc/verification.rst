@@ -157,6 +157,8 @@ enter the search at another point of a line each time, and ``STATUS``, ``IRQ_STA
 ``DESKEW_STATUS``, ``LANEk_OVERFLOWS`` and ``MSA_ERRORS`` are polled through
 the APB port. The stimulus sends an SR every few lines, so the aligned
 symbols can be compared with the model from the first SR after each reset.
+Where the search restarts within a window, each stretch of alignment is
+compared from the line on which it starts.
 
 =============================================  ==================================================================
 case                                           pass condition after every link reset
@@ -168,6 +170,10 @@ one lane 4 × ``ELASTIC_DEPTH`` + 40 and + 80   at least two overflows counted, 
 symbols late, at each depth                    early lanes, or the late lane where its BS lies nearer the next
                                                line's BS of the others), ``elastic_overflow`` set, and any
                                                aligned symbols equal to the model
+lane 3 late by 4 × (``ELASTIC_DEPTH`` − 4)     every stretch of alignment equal to the model, no failed BS
++ 8 and + 11 symbols at depths 16 and 24,      check, ``MSA_ERRORS`` at 0, no more restarts out of alignment
+an SR on every line, pixels from symbol 18     than overflows counted, and at least one overflow counted over
+of each active line                            the case
 short lines, no skew, lane phases wandering    as for the latest lane at the tolerance, over about 24
 over a whole period, depth 16                  alignments
 =============================================  ==================================================================

@@ -26,6 +26,7 @@ class Log:
     def __init__(self, path):
         self.captures = {}
         self.aligned = []
+        self.alignment = []
         self.segments = {}
         self.resets = []
         self.gray = {}
@@ -44,6 +45,8 @@ class Log:
                     self.captures[(int(field[1]), int(field[2]), int(field[3]))] = float(field[4])
                 elif tag == "A":
                     self.aligned.append((float(field[1]), int(field[2]), int(field[3], 16)))
+                elif tag == "D":
+                    self.alignment.append((float(field[1]), int(field[2])))
                 elif tag == "S":
                     self.segments[int(field[1])] = float(field[2])
                 elif tag == "R":
@@ -157,6 +160,37 @@ def sr_checked(expected, seen, records):
     return length, offset, None
 
 
+def aligned_runs(log, start, end):
+    """Aligned vectors between link resets, split where the deskew leaves alignment."""
+    ups = [t for t, state in log.alignment if state]
+    runs = {}
+    for time, aligned, vector in log.aligned:
+        if start <= time < end and aligned:
+            runs.setdefault(sum(1 for t in ups if t < time), []).append((time, vector))
+    return [runs[n] for n in sorted(runs)]
+
+
+def run_checked(case, expected, run):
+    """Symbol times of one aligned run compared with the model from the line it starts on."""
+    seen = []
+    for _, vector in run:
+        seen += vector_times(vector)
+    best = None
+    for offset in (n for n in range(0, len(expected), case.symbols_per_line) if expected[n] == seen[0]):
+        length = min(len(seen), len(expected) - offset)
+        n = next((n for n in range(length) if seen[n] != expected[offset + n]), length)
+        if best is None or n > best[0]:
+            best = (n, offset, length)
+    if best is None:
+        return 0, None, f"first aligned vector at {run[0][0]:.3f} ns ({show(seen[0])}) starts no line of the model"
+    n, offset, length = best
+    if n < length:
+        line, symbol = divmod(offset + n, case.symbols_per_line)
+        return n, offset, (f"line {line} symbol time {symbol} at {run[n // 4][0]:.3f} ns: expected "
+                           f"{show(expected[offset + n])}, seen {show(seen[n])}")
+    return length, offset, None
+
+
 def deskew(arguments):
     """Alignment, overflow and data in every window between link resets."""
     case = model.load_case(os.path.join(arguments.case, "case.json"))
@@ -179,6 +213,8 @@ def deskew(arguments):
     starts = [log.segments[0]] + log.releases
     ends = [t for t, _ in log.resets if t > log.segments[0]] + [log.end if log.end is not None else float("inf")]
     aligned_windows = 0
+    counted_runs = 0
+    counted_overflows = 0
     for number, (start, end) in enumerate(zip(starts, ends)):
         name = f"window {number} ({start / 1000.0:.2f} to {end / 1000.0:.2f} us)"
         polls = [p for p in log.polls if start <= p.time < end]
@@ -187,6 +223,8 @@ def deskew(arguments):
         for _, vector in records:
             seen += vector_times(vector)
         checked, offset, mismatch = sr_checked(expected, seen, records)
+        if arguments.expect == "counted":
+            checked = offset = mismatch = None
         readable = [p for p in polls if None not in (p.status, p.deskew, p.msa_errors) and None not in p.overflows]
         if not readable:
             errors.append(f"{name}: no register poll answered")
@@ -206,7 +244,31 @@ def deskew(arguments):
         if mismatch:
             errors.append(f"{name}: {mismatch}")
 
-        if arguments.expect == "aligned":
+        if arguments.expect == "counted":
+            # Each stretch of alignment is compared on its own, because a counted overflow
+            # restarts the search and the next stretch starts at a later line.
+            runs = aligned_runs(log, start, end)
+            compared = 0
+            for run in runs:
+                run_length, _, run_mismatch = run_checked(case, expected, run)
+                compared += run_length
+                if run_mismatch:
+                    errors.append(f"{name}: {run_mismatch}, LANEk_OVERFLOWS {' '.join(map(str, overflows))},"
+                                  f" DESKEW_STATUS {last.deskew:08x}")
+                    break
+            report.append(f"{name}: {len(runs)} aligned runs, {compared} symbol times compared with the model")
+            counted_runs += len(runs)
+            counted_overflows += sum(overflows)
+            restarts = last.deskew >> 16
+            if last.deskew & 0xFFFF:
+                errors.append(f"{name}: {last.deskew & 0xFFFF} failed BS checks in a clean stream,"
+                              f" LANEk_OVERFLOWS {' '.join(map(str, overflows))}")
+            if last.msa_errors:
+                errors.append(f"{name}: MSA_ERRORS {last.msa_errors} in a clean stream")
+            if restarts > sum(overflows):
+                errors.append(f"{name}: {restarts} restart{'s' if restarts > 1 else ''} out of alignment but"
+                              f" {sum(overflows)} elastic overflows counted")
+        elif arguments.expect == "aligned":
             if first_aligned is None:
                 errors.append(f"{name}: never aligned, STATUS {last.status:08x}, DESKEW_STATUS {last.deskew:08x},"
                               f" LANEk_OVERFLOWS {' '.join(map(str, overflows))}")
@@ -239,6 +301,11 @@ def deskew(arguments):
             if records and offset is None and not mismatch:
                 errors.append(f"{name}: {len(records)} aligned vectors without an SR")
     report.append(f"{len(starts)} windows, aligned in {aligned_windows}")
+    if arguments.expect == "counted":
+        if not counted_overflows:
+            errors.append(f"lane {late} is {skew[late]} symbols late but no window counts an elastic overflow")
+        if not counted_runs:
+            errors.append("no aligned run to compare with the model")
     if len(errors) > 4:
         errors = errors[:4] + [f"{len(errors) - 4} more failures, see {arguments.log}"]
     return finish(report, errors)
@@ -312,8 +379,9 @@ def main():
     parser.add_argument("--log", required=True, help="testbench log")
     parser.add_argument("--limit", type=float, default=12.0, help="latency limit in lclk cycles")
     parser.add_argument("--min-steps", type=int, default=50, help="fewest steps for a Gray bus to count as checked")
-    parser.add_argument("--expect", choices=["aligned", "overflow"], default="aligned",
-                        help="deskew: every window aligns with clean data, or every window counts overflows")
+    parser.add_argument("--expect", choices=["aligned", "overflow", "counted"], default="aligned",
+                        help="deskew: every window aligns with clean data, every window counts overflows, or"
+                             " every aligned run equals the model and each restart has an overflow counted")
     parser.add_argument("--lines", type=float, default=4.0, help="deskew: lines allowed for the search")
     parser.add_argument("--settle", type=float, default=2.0,
                         help="deskew: microseconds allowed for the lanes to come up and for the status poll")

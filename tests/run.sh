@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 out=build/tests
 mkdir -p "$out"
 rm -f "$out"/depth*.log "$out"/depth*.out "$out"/gray_fault.* "$out"/overflow_fault.* "$out"/obj_depth*/rx_link_tb
-rm -rf "$out"/skew_* "$out"/overflow_* "$out"/short_lines_*
+rm -rf "$out"/skew_* "$out"/overflow_* "$out"/beyond_* "$out"/counted_fault.* "$out"/short_lines_*
 passed=0
 failed=0
 
@@ -209,6 +209,44 @@ if [ -f "$out/$fault_case.log" ]; then
   result $(( status != 0 && $? == 0 ? 0 : 1 )) "overflow check fails where a held lane counts no overflow"
 else
   result 1 "overflow check fails where a held lane counts no overflow (no $fault_case log)"
+fi
+
+# With lane 3 8 or 11 symbols beyond the tolerance, the writers of the held lanes reach their
+# oldest unread entries at about the time the deskew lets them go. An SR opens every line, so
+# the descrambler is in step at every alignment after a link reset, and pixel data fills each
+# active line from symbol 18, so a word read in place of another differs from it.
+beyond_lines=(--frames 8 --symbols-per-line 350 --sr-interval 1 --msa-line 0 --sdp-line 1
+  --timing htotal=440,hstart=8,hwidth=416,hsw=4,vtotal=8,vstart=2,vheight=6,vsw=1)
+for depth in 16 24; do
+  for beyond in 8 11; do
+    late=$((4 * (depth - 4) + beyond))
+    deskew_case "beyond_depth${depth}_$late" "$depth" counted 10 0 \
+      "lane 3 late by $late symbols loses no word uncounted, ELASTIC_DEPTH $depth" "${beyond_lines[@]}" \
+      --skew "$(lane_skew "0,1,2,$late")"
+  done
+done
+
+# In copies of one such log, one aligned word is altered, and every overflow count is cleared
+# while the restarts stand, so each must fail the check.
+fault_case=beyond_depth16_56
+if [ -f "$out/$fault_case.log" ]; then
+  awk '$1 == "A" && $3 == 1 && ++n == 400 { $4 = substr($4, 1, length($4) - 1) (substr($4, length($4)) == "0" ? "1" : "0") } { print }' \
+    "$out/$fault_case.log" > "$out/counted_fault.word.log"
+  python3 tests/check_link.py deskew --expect counted --case "$out/$fault_case" --log "$out/counted_fault.word.log" \
+    > "$out/counted_fault.word.txt" 2>&1
+  status=$?
+  grep -q "FAIL window .* expected .*, seen" "$out/counted_fault.word.txt"
+  result $(( status != 0 && $? == 0 ? 0 : 1 )) "counted check fails on an altered aligned word"
+
+  awk '$1 == "P" { $6 = $7 = $8 = $9 = "00000000" } { print }' "$out/$fault_case.log" > "$out/counted_fault.count.log"
+  python3 tests/check_link.py deskew --expect counted --case "$out/$fault_case" --log "$out/counted_fault.count.log" \
+    > "$out/counted_fault.count.txt" 2>&1
+  status=$?
+  grep -q "restarts* out of alignment but 0 elastic overflows counted" "$out/counted_fault.count.txt"
+  result $(( status != 0 && $? == 0 ? 0 : 1 )) "counted check fails where restarts count no overflow"
+else
+  result 1 "counted check fails on an altered aligned word (no $fault_case log)"
+  result 1 "counted check fails where restarts count no overflow (no $fault_case log)"
 fi
 
 # Short lines, no skew, lane phases wandering over a whole period and a link reset before every

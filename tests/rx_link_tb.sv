@@ -173,13 +173,20 @@ module rx_link_tb;
     end
   end
 
-  // aligned vector, logged with the lclk edge that registered it
+  // aligned vector and each change of the aligned state, logged with the lclk edge that registered it
+  logic aligned_last = 1'b0;
+
   always @(posedge lclk) begin
     realtime edge_time;
+    logic    aligned_now;
     edge_time = $realtime;
     #(INPUT_DELAY);
     if (dut.u_deskew.aligned_valid === 1'b1)
       $fdisplay(log_file, "A %0.3f %0d %h", edge_time, dut.u_deskew.aligned, dut.u_deskew.aligned_data);
+    aligned_now = dut.u_deskew.aligned === 1'b1;
+    if (aligned_now != aligned_last)
+      $fdisplay(log_file, "D %0.3f %0d", edge_time, aligned_now);
+    aligned_last = aligned_now;
   end
 
   // Gray buses and the reset that holds each reader
