@@ -51,9 +51,12 @@ run                        checks
                            its BS on two vertical blanking lines in a row, and the line on which the deskew
                            realigns opens with a 16-word packet. Lane 0 runs 16 symbols ahead of lane 1, so
                            it waits with a full deskew input buffer, and the packet must be read back exact.
-                           Last, lane 1 is moved 48 symbol times behind lane 0 during a link reset: aligned
+                           Then lane 1 is moved 48 symbol times behind lane 0 during a link reset: aligned
                            within four lines, no elastic overflow, ``DESKEW_STATUS`` at 0 and bit-exact
-                           pixels from the next frame.
+                           pixels from the next frame. Last, lane 1 moves 11 symbols further, beyond the
+                           tolerance, and after each of six link resets no BS check may fail, the held
+                           lanes must count an overflow and the restarts must not outnumber the overflows.
+                           Once the other lanes follow by 11 symbols, pixels must be bit-exact again.
 ``+test=packets``          Back-to-back packets in vertical blanking at the accepted burst, including pairs
                            of one to six words with each length starting at each symbol time of the aligned
                            cycle, every word read back over APB. An SS SE without a header stores nothing.
@@ -298,10 +301,16 @@ The following weaknesses are known and not yet covered or fixed.
   figures of the block specification, section Pull-in, come from a
   simulation whose edges follow the exact word, which the testbench does
   not have.
-- A lane late by a few symbols more than the skew tolerance (about 4 to 8
-  beyond it) can be overwritten in its elastic buffer before the overflow
-  is seen, so corrupt words pass without a count. Skews well beyond the
-  tolerance overflow and are counted, as ``make test`` shows.
+- Each elastic-buffer entry keeps the lap in which it was written, so an
+  entry that a held lane overwrites before it is read counts as an overflow.
+  ``make test`` compares every aligned word with the model for a lane 8 and
+  11 symbols beyond the skew tolerance at depths 16 and 24, and
+  ``+test=bs_errors`` checks the counts at 11 beyond and depth 16. Depth 8
+  and skews of 1 to 7 symbols beyond the tolerance are not run. Two changes
+  of the lap logic pass both benches and may survive the mutant check: a pop
+  of the overwritten entry, whose word the restart drops before it reaches
+  the aligned vector, and an overflow taken from the seen occupancy alone,
+  which comes a few ``lclk`` cycles later with the same count.
 - The overflow case 4 × 24 + 80 = 176 symbols late at depth 24 lies just
   past half of its 350-symbol line, so the search pairs lane 3 with either
   line of the other lanes, and the held set changes from window to window.

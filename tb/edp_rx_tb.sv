@@ -882,6 +882,7 @@ module edp_rx_tb;
     end_damage("recovery from a lane held in reset");
     realign_on_packets();
     skew_at_tolerance();
+    skew_beyond_tolerance();
   endtask
 
   // Lane 1 moves to 47 symbols plus its 3.7 ns phase behind lane 0, 48 symbol times, which is
@@ -913,6 +914,56 @@ module edp_rx_tb;
       expect_register(lane_register(k, 8), 32'hffff, 0, $sformatf("48 symbols of skew, lane %0d overflows", k));
     expect_register(REG_DESKEW_STATUS, 32'hffffffff, 0, "48 symbols of skew, DESKEW_STATUS");
     expect_register(REG_STATUS, 32'h40, 32'h40, "48 symbols of skew, aligned");
+  endtask
+
+  // Lane 1 moves 11 symbols beyond the 48 that depth 16 absorbs. The writers of the held lanes
+  // then reach their oldest unread entries at about the time the deskew lets them go, and each
+  // entry overwritten before it is read must count as an overflow and restart the search, so no
+  // BS check fails. Each of six link resets starts the search at another point of a line.
+  task automatic skew_beyond_tolerance();
+    logic [31:0] status;
+    logic [31:0] count;
+    int held;
+    int overflows;
+    begin_damage();
+    unlock_checker();
+    for (int trial = 0; trial < 6; trial++) begin
+      link_rst_n = 0;
+      if (trial == 0)
+        source.delay_lane(1, 11);
+      #(RESET_LENGTH);
+      link_rst_n = 1;
+      wait_lines(5.0 + 0.37 * trial);
+      apb_read_up(REG_DESKEW_STATUS, status);
+      held = 0;
+      overflows = 0;
+      for (int k = 0; k < 4; k++) begin
+        apb_read_up(lane_register(k, 8), count);
+        overflows += count[15:0];
+        if (k != 1)
+          held += count[15:0];
+      end
+      $display("59 symbols of skew, trial %0d: DESKEW_STATUS %08h, %0d overflows on the held lanes, %0d in all",
+               trial, status, held, overflows);
+      if (status[15:0] != 0)
+        fail($sformatf("59 symbols of skew, trial %0d: %0d failed BS checks in a clean stream, %0d overflows on the held lanes",
+                       trial, status[15:0], held));
+      if (held == 0)
+        fail($sformatf("59 symbols of skew, trial %0d: no overflow on the held lanes, DESKEW_STATUS %08h", trial, status));
+      if (status[31:16] > overflows)
+        fail($sformatf("59 symbols of skew, trial %0d: %0d restarts out of alignment but %0d overflows",
+                       trial, status[31:16], overflows));
+    end
+
+    // the other lanes follow by 11 symbols, so the skew is back at the tolerance
+    link_rst_n = 0;
+    source.delay_lane(0, 11);
+    source.delay_lane(2, 11);
+    source.delay_lane(3, 11);
+    #(RESET_LENGTH);
+    link_rst_n = 1;
+    wait_lines(3);
+    end_damage("pixels after a lane beyond the skew tolerance");
   endtask
 
   // Lane 1 loses its BS on vertical blanking lines 2 and 3, so the search restarts and aligns on
