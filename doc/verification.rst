@@ -310,7 +310,8 @@ The following weaknesses are known and not yet covered or fixed.
   of the lap logic pass both benches and may survive the mutant check: a pop
   of the overwritten entry, whose word the restart drops before it reaches
   the aligned vector, and an overflow taken from the seen occupancy alone,
-  which comes a few ``lclk`` cycles later with the same count.
+  which comes a few ``lclk`` cycles later. With the second, ``bs_errors``
+  counts more overflows, and ``make test`` finds no word delivered wrong.
 - The overflow case 4 × 24 + 80 = 176 symbols late at depth 24 lies just
   past half of its 350-symbol line, so the search pairs lane 3 with either
   line of the other lanes, and the held set changes from window to window.
