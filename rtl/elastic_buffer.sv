@@ -170,12 +170,8 @@ module elastic_buffer #(
     .gray_out (wr_gray_synced)
   );
 
-  // Each entry keeps the lap in which it was written. The seen write pointer lags the
-  // writer by a few words, so an entry that the writer has already overwritten is found
-  // by its lap, which then differs from the reader's.
   assign available = wr_gray_synced != rd_gray;
-  assign overwritten = available && (entry_lap[rd_index] != rd_lap);
-  assign pop = pop_enable && available && !overwritten && !overflow;
+  assign pop = pop_enable && available && !overflow;
 
   always_comb begin
     rd_lap_next   = rd_lap;
@@ -231,6 +227,19 @@ module elastic_buffer #(
       rd_index_delayed  <= rd_index;
       rd_lap_compared   <= rd_lap_delayed;
       rd_index_compared <= rd_index_delayed;
+    end
+  end
+
+  // Each entry keeps the lap in which it was written. The seen write pointer lags the
+  // writer by a few words, so an entry that the writer has already overwritten is found
+  // by its lap, which then differs from the reader's. The lap bit changes on the lane
+  // clock, so it is taken into one flop, which alone feeds the overflow flop, and never
+  // into the pointer enables.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      overwritten <= 1'b0;
+    end else begin
+      overwritten <= available && (entry_lap[rd_index] != rd_lap) && !overflow;
     end
   end
 
