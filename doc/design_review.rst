@@ -9,7 +9,7 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows S11 to S14 are faults of the released RTL that simulation at
+in them. Rows S11 to S16 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
 fix. Rows L1 to L22 are faults of the layout, the flow and the own checks
 that the runs from f1 to l12 and the trials between them showed. Every fix of a function fault is part of the block
@@ -174,6 +174,16 @@ specification and of Ports and Registers.
      - high
      - The write side records its address at each vertical blanking start of the input and passes it to ``pclk`` through a ``cdc_handshake``. At the output's vertical blanking the read address jumps to it, and the Gray read pointer that the writer sees follows one code per ``pclk``.
      - ``+test=resets_together``: three, two and four frames without an MSA, the first frame shown bit-exact; ``+test=stream_faults``: one frame at a third of the stream's rate, the next frame bit-exact
+   * - S15
+     - In a frame of one active line (``Vheight`` = 1) the frame end address of that frame reached ``pclk`` while the discard window of the output's vertical blanking was still open, before the output's first read of the line, and the read address jumped past the frame's only line. Every frame's line was shown as zeros, with 20 underflows a frame and ``line_buffer_error`` set.
+     - high
+     - The jump is bounded by the write pointer seen at the output's vertical blanking, so it never passes words written after that instant. A frame end address beyond that pointer is kept for the next vertical blanking.
+     - ``+test=resets_together``: one-line frames after all resets (160 pixels in 200 × 12 frames, 232 pixels in 272 × 6 frames), every pixel bit-exact with no underflow, and a hidden FS after which the next two frames must be bit-exact
+   * - S16
+     - The elastic buffer judged an overflow only on the read side, from a write pointer that lags the writer by up to three ``lclk`` cycles. A lane held 8 to 11 symbols beyond the skew tolerance had its oldest entry overwritten before the read side saw an occupancy above ``ELASTIC_DEPTH``, and the newer word was read in its place without a count.
+     - high
+     - Each entry stores the lap of the write pointer in which it was written. A readable entry whose lap differs from the reader's is an overflow, taken through one flop that feeds only the overflow flop, because the lap bit changes on the lane clock. The overflow is counted and restarts the search as before.
+     - ``make test``: lane 3 late by 4 × (``ELASTIC_DEPTH`` − 4) + 8 and + 11 symbols at depths 16 and 24, every stretch of alignment equal to the model and at least one overflow counted; ``+test=bs_errors``: lane 1 11 symbols beyond the tolerance across six link resets, no failed BS check and the held lanes counting an overflow
    * - L1
      - Placement repair and the clock tree estimated wires from the technology LEF, at 0.078 to 0.086 fF/um, while extraction of run f1 gave 0.166 to 0.208 fF/um. Every estimate was half the real load, and run f1 ended with 12,050 slew misses and setup at -2.625 ns.
      - high

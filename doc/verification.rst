@@ -306,17 +306,17 @@ The following weaknesses are known and not yet covered or fixed.
   figures of the block specification, section Pull-in, come from a
   simulation whose edges follow the exact word, which the testbench does
   not have.
-- Each elastic-buffer entry keeps the lap in which it was written, so an
-  entry that a held lane overwrites before it is read counts as an overflow.
-  ``make test`` compares every aligned word with the model for a lane 8 and
-  11 symbols beyond the skew tolerance at depths 16 and 24, and
+- Each elastic-buffer entry keeps the lap in which it was written, and the
+  lap check at the read pointer is one flop, so an entry that a held lane
+  overwrites before it is read is counted as an overflow two ``lclk``
+  cycles after the check sees it. The overwritten word can be popped in
+  that time, and the restart drops it before it reaches the aligned
+  vector. ``make test`` compares every aligned word with the model for a
+  lane 8 and 11 symbols beyond the skew tolerance at depths 16 and 24, and
   ``+test=bs_errors`` checks the counts at 11 beyond and depth 16. Depth 8
-  and skews of 1 to 7 symbols beyond the tolerance are not run. Two changes
-  of the lap logic pass both benches and may survive the mutant check: a pop
-  of the overwritten entry, whose word the restart drops before it reaches
-  the aligned vector, and an overflow taken from the seen occupancy alone,
-  which comes a few ``lclk`` cycles later. With the second, ``bs_errors``
-  counts more overflows, and ``make test`` finds no word delivered wrong.
+  and skews of 1 to 7 symbols beyond the tolerance are not run. An entry
+  that the writer changes within the capture aperture of the ``lclk`` edge
+  at which it is read can be counted or not, which simulation cannot show.
 - The overflow case 4 × 24 + 80 = 176 symbols late at depth 24 lies just
   past half of its 350-symbol line, so the search pairs lane 3 with either
   line of the other lanes, and the held set changes from window to window.
