@@ -317,6 +317,14 @@ The following weaknesses are known and not yet covered or fixed.
   and skews of 1 to 7 symbols beyond the tolerance are not run. An entry
   that the writer changes within the capture aperture of the ``lclk`` edge
   at which it is read can be counted or not, which simulation cannot show.
+- Sign-off's mutation check at commit 48305d1 caught 30 of 30 mutants and
+  19 of 20 control mutants. The survivor holds the condition of the
+  tracker's digit shift (``filter_add`` in ``mn_tracker``) at 1, so
+  ``filter_a`` and ``filter_b`` also shift in the filter's last stage and
+  between updates. Both are read only through the digit sum, which is used
+  only in adding cycles, and every update loads both before its first add,
+  so no testbench can tell the mutant from the design. This was found by
+  reading the RTL, and no proof was run.
 - The overflow case 4 × 24 + 80 = 176 symbols late at depth 24 lies just
   past half of its 350-symbol line, so the search pairs lane 3 with either
   line of the other lanes, and the held set changes from window to window.
