@@ -59,8 +59,8 @@ that fails without the fix (rows S15 and S16): the line buffer no longer
 discards the only active line of a one-line frame, and the elastic buffer
 counts an entry overwritten just before it is read as an overflow, which
 restarts the deskew search. **Releases 1.1 to 1.3 carry these two
-faults.** Run l14, the layout of the mended RTL from an empty build
-folder, has not finished (`runs/closure.rst`, Run l14).
+faults.** Run l15, the layout of the mended RTL from an empty build
+folder, has not finished (`runs/closure.rst`, Runs l14 and l15).
 
 Release 1.2 holds four mends of release 1.1's RTL (rows S11 to S14): the
 deskew search aligns lanes skewed by up to 4 x (`ELASTIC_DEPTH` - 4)
@@ -119,9 +119,9 @@ the hand-off ran there on the same database.
 |---|---|---|---|---|
 | `lclk` insertion delay | 4.047 ns at ss against 3.5 (earliest register 3.513 ns); `lclk` skew 0.534 ns passes | `clock_report` | taps on a spine (x2); repeater spacing (x3, x4, ts1500, ts2000, c1); clock nets on met3 and met4 (l4); the tree at 1.0 ohm/um (c0); H-trees (ht1, ht2); the tree at 1.83 ohm/um (l9); the taps balanced again on extracted parasitics (l10: 4.196 ns; l11: 4.051; l12 and l13: 4.047) | the mux2_2 (0.41 ns), the spine and three builder levels below each tap (1.5 ns); only a new tree changes it |
 
-Continuous integration passes (run c26, commit 31caae5, in a clean clone
-with an empty home, 1,264 s in all; later commits change records,
-documents and the pending rows only).
+Continuous integration passes (run c28, commit 617d69e, in a clean clone
+with an empty home, 1,334 s in all; later commits change records and
+documents only).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
