@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S16 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L22 are faults of the layout, the flow and the own checks
-that the runs from f1 to l12 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L23 are faults of the layout, the flow and the own checks
+that the runs from f1 to l15 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -197,7 +197,7 @@ specification and of Ports and Registers.
    * - L3
      - The ``aclk`` sides of the lane handshakes lay along the whole south band, so the ``aclk`` tree spanned the die on a 3.77 mm trunk from one clkbuf_8, and the planted ``lclk`` and ``pclk`` trunks had no repeaters. Insertion at ss reached 5.2 to 5.6 ns against 3.5.
      - high
-     - Planted clock wires are cut every 2,000 um by a clkbuf_16 (first every 1,100 um), taps sit on a spine, the ``pclk`` channel has its own driver and the lane gates are fed directly. Holding every ``aclk`` register with the register block and the ``pclk`` side of each crossing with the pixel output met the limit on estimated wires but did not route (row L4), and is off by default.
+     - Planted clock wires are cut every 1,000 um by a clkbuf_16 (first every 1,100 um, then 2,000 um up to row L23), taps sit on a spine, the ``pclk`` channel has its own driver and the lane gates are fed directly. Holding every ``aclk`` register with the register block and the ``pclk`` side of each crossing with the pixel output met the limit on estimated wires but did not route (row L4), and is off by default.
      - Trials x1 to x5 and ts1500 and ts2000 on estimated wires, run l1
    * - L4
      - With the region changes of L3 and the deskew held at even distances from the lanes, the placement does not route: a short global route gives 5,602 overflows (run a1) against 169 for trial w1, which had the wire model alone.
@@ -294,3 +294,8 @@ specification and of Ports and Registers.
      - high
      - The shift session estimates again and reads the SPEF once more after the swaps (commit e2ec644), and both sessions of the second round add the nets of every cell whose master changed to the nets to reroute (``flow/eco_touched.tcl``, commit d5eb62b). The first round runs eco.tcl alone and has neither.
      - Run l12: 222 nets of cells swapped in place rerouted in the ``func`` session and 12 in the ``shift`` session, no open net in sign-off
+   * - L23
+     - With trunk repeaters 2,000 um apart the east half of the ``lclk`` spine, about 1.9 mm with its 11 taps and balance buffers, was one net driven by one clkbuf_16. Its estimated slew at ss was 2.33 ns at the tree stage in every run from l11 on, and routed it carried 0.92 pF in run l15 (0.63 pF in run l11, which passed by its routing). The electrical repair leaves clock nets to the tree, so run l15's second ECO round kept 14 slew misses on clock nets.
+     - high
+     - Trunk repeaters stand 1,000 um apart. In trial t1 on run l15's scan database every planted clock net stays under 1.0 ns of estimated slew at ss, and the latest ``lclk`` register comes 0.20 ns earlier (4.106 against 4.310 ns), with ``lclk`` setup at +0.147 ns after the tree.
+     - Trial t1; the next layout run

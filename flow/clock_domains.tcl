@@ -77,17 +77,13 @@ proc plant_buffer {name master x y input} {
 }
 
 # trunk repeaters
-# A planted clock wire is cut at least every trunk_spacing um by a clkbuf_16. With the
-# fitted wire model (0.19 fF/um at ss) a 2,000 um segment with its taps loads a repeater
-# with about 0.45 pF. Each repeater is a stage of about 0.5 ns at ss, more than the
-# wire between two of them, so fewer stages win: on the placement p3 the latest
-# registers at ss came at lclk 3.587, aclk 4.056 and pclk 3.025 ns with 1,100 um,
-# 3.206, 3.730 and 3.116 with 1,500 um, and 3.350, 3.437 and 2.939 with 2,000 um
-# (trials ts1500 and ts2000), and at 700 um lclk was 0.22 ns later than at 1,100
-# (trial x4 against x3).
+# A planted clock wire is cut at least every trunk_spacing um by a clkbuf_16. At 2,000 um
+# the east half of the lclk spine was one net of about 0.9 pF routed, whose slew at ss
+# broke the 1.5 ns limit that the electrical repair leaves to the tree. With the fitted
+# wire resistance a 1,000 um segment is also faster than the longer one.
 # The builder and repair keep *_16 out, because in the leaves and data paths the larger
 # cell only adds input load and area.
-set trunk_spacing [env_or TRUNK_SPACING 2000.0]
+set trunk_spacing [env_or TRUNK_SPACING 1000.0]
 set trunk_repeater sky130_fd_sc_hd__clkbuf_16
 
 # repeaters from one point towards another, along x first and then y; each entry is
