@@ -86,7 +86,9 @@ l12      d5eb62b   sign-off (GDS)  +0.129    0.00     0.072  n/a       0      n/
 l13      31caae5   ECO (second)    +0.131    0.00     0.073  n/a       0      n/r         n/r     7,182 s  Run l13
 l13s     48631c1   sign-off (GDS)  +0.131    0.00     0.073  n/a       0      578,826     n/r     1,799 s  Sign-off of run l13 (release 1.3)
 l14      a1c4b4e   ECO (first)     +0.027    0.00     0.030  0         57     n/r         41,851  n/r      Run l14
-l15      48305d1   detailed route  n/r       n/r      n/r    0         n/r    n/r         n/r     n/r      Run l15
+l15      48305d1   ECO (first)     +0.065    0.00     0.030  0         192    n/r         41,770  n/r      Run l15
+ts1000   cc6c2a1   clock tree      n/r       n/r      n/r    n/a       n/a    n/r         n/r     229 s    Trial ts1000
+l16      c3ddd50   n/r             n/r       n/r      n/r    n/r       n/r    n/r         n/r     n/r      Run l16
 c25      e2ec644   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,110 s (continuous integration)
 c28      617d69e   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,334 s (continuous integration)
 c27      238803b   placement (CI)  n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,179 s (continuous integration)

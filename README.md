@@ -59,8 +59,15 @@ that fails without the fix (rows S15 and S16): the line buffer no longer
 discards the only active line of a one-line frame, and the elastic buffer
 counts an entry overwritten just before it is read as an overflow, which
 restarts the deskew search. **Releases 1.1 to 1.3 carry these two
-faults.** Run l15, the layout of the mended RTL from an empty build
-folder, has not finished (`runs/closure.rst`, Runs l14 and l15).
+faults.** The layout of the mended RTL is not finished. Runs l14 and l15
+were stopped in their second ECO round: l14 for the second form of the
+elastic-buffer mend, and l15 because the east half of its `lclk` spine,
+one net between repeaters 2,000 um apart, broke the clock-net slew limit
+(design review row L23). Run l16 repeats the layout from the scan stage
+with repeaters every 1,000 um, which trial ts1000 showed at the tree stage
+to keep every planted clock net under 1.0 ns of slew and to bring the
+latest `lclk` register 0.20 ns earlier; it has not finished
+(`runs/closure.rst`, Runs l14, l15 and l16).
 
 Release 1.2 holds four mends of release 1.1's RTL (rows S11 to S14): the
 deskew search aligns lanes skewed by up to 4 x (`ELASTIC_DEPTH` - 4)
