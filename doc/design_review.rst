@@ -298,4 +298,4 @@ specification and of Ports and Registers.
      - With trunk repeaters 2,000 um apart the east half of the ``lclk`` spine, about 1.9 mm with its 11 taps and balance buffers, was one net driven by one clkbuf_16. Its estimated slew at ss was 2.33 ns at the tree stage in every run from l11 on, and routed it carried 0.92 pF in run l15 (0.63 pF in run l11, which passed by its routing). The electrical repair leaves clock nets to the tree, so run l15's second ECO round kept 14 slew misses on clock nets.
      - high
      - Trunk repeaters stand 1,000 um apart. In trial ts1000 on run l15's scan database every planted clock net stays under 1.0 ns of estimated slew at ss, and the latest ``lclk`` register comes 0.20 ns earlier (4.106 against 4.310 ns), with ``lclk`` setup at +0.147 ns after the tree.
-     - Trial ts1000; the next layout run
+     - Trial ts1000; run l16's routed layout, extracted before the ECO: every planted clock net at 1.004 ns or less at ss and no clock-net pin over the limit (run l15: 26)

@@ -66,8 +66,9 @@ one net between repeaters 2,000 um apart, broke the clock-net slew limit
 (design review row L23). Run l16 repeats the layout from the scan stage
 with repeaters every 1,000 um, which trial ts1000 showed at the tree stage
 to keep every planted clock net under 1.0 ns of slew and to bring the
-latest `lclk` register 0.20 ns earlier; it has not finished
-(`runs/closure.rst`, Runs l14, l15 and l16).
+latest `lclk` register 0.20 ns earlier. Routed and extracted, l16 has no
+clock-net pin over the slew limit before its ECO rounds (l15: 26). It has
+not finished (`runs/closure.rst`, Runs l14, l15 and l16).
 Release 1.3's RTL and flow are those of its tag. The `main` branch
 differs from it in the RTL (rows S15 and S16) and in the trunk repeater
 spacing of the clock tree (row L23).
