@@ -288,7 +288,7 @@ specification and of Ports and Registers.
      - Run l11's final database broke three limits by small amounts. The tree builder had hung two registers on inner nets of the ``lclk`` tree, nets that drive further clock buffers (``u_clocks.g_lane[3].u_lane_rd_rst.g_foreign.g_bit[0].u_sync.stage[1]_reg`` on ``clknet_3_2__leaf_lclk_spine_tap_14_out``, 0.121 pF of wire), 272.4 ps of slew at tt against 150. The electrical repair took each pin to its limit on the parasitics of its session, so after rerouting three pins of one 600 µm net were over 1.5 ns by 0.25 ps and the packet SRAM's ``dout1[19]`` was at 29.71 fF against 27.56.
      - medium
      - The second ECO round moves every register clock pin on such a net to the nearest clock buffer on it that clocks registers (``clock_balance::sinks_to_leaves``), and the electrical repair works 10% under the slew limit and 25% under the SRAM read data limit, leaves clock nets to the tree, and counts against the real limits after (commits 79bff94, d5eb62b).
-     - Run l12 (release 1.2): the two pins moved, no clock pin over 150 ps at tt (worst 135.65 ps), no slew miss at any corner; two SRAM read data pins stayed over their capacitance limit (28.47 fF at ss, 28.17 fF at tt, against 27.56), which the session's own check had not listed. Commit 31caae5 judges read data on ``report_net`` (run l13, not finished)
+     - Run l12 (release 1.2): the two pins moved, no clock pin over 150 ps at tt (worst 135.65 ps), no slew miss at any corner; two SRAM read data pins stayed over their capacitance limit (28.47 fF at ss, 28.17 fF at tt, against 27.56), which the session's own check had not listed. Commit 31caae5 judges read data on ``report_net``, and run l13 (release 1.3) has no capacitance miss at any corner
    * - L22
      - The second ECO round's ``shift`` session swaps ``test_clk`` padding cells after its estimate of the parasitics, and in run l12's first start the hold repair then stopped with EST-0104. With that mended, the session swapped seven padding cells in place and rerouted nothing: eco.tcl reroutes nets whose pins changed or whose cells moved, and a swapped cell keeps its pins and its place, so 14 ``test_clk`` nets kept wires ending at the old master's pins and sign-off found them open.
      - high
