@@ -59,16 +59,21 @@ that fails without the fix (rows S15 and S16): the line buffer no longer
 discards the only active line of a one-line frame, and the elastic buffer
 counts an entry overwritten just before it is read as an overflow, which
 restarts the deskew search. **Releases 1.1 to 1.3 carry these two
-faults.** The layout of the mended RTL is not finished. Runs l14 and l15
-were stopped in their second ECO round: l14 for the second form of the
-elastic-buffer mend, and l15 because the east half of its `lclk` spine,
-one net between repeaters 2,000 um apart, broke the clock-net slew limit
-(design review row L23). Run l16 repeats the layout from the scan stage
-with repeaters every 1,000 um, which trial ts1000 showed at the tree stage
-to keep every planted clock net under 1.0 ns of slew and to bring the
-latest `lclk` register 0.20 ns earlier. Routed and extracted, l16 has no
-clock-net pin over the slew limit before its ECO rounds (l15: 26). It has
-not finished (`runs/closure.rst`, Runs l14, l15 and l16).
+faults.** The layout of the mended RTL is not finished. Runs l14 (commit
+a1c4b4e) and l15 (commit 48305d1) were stopped in their second ECO round:
+l14 for the second form of the elastic-buffer mend, and l15 because the
+east half of its `lclk` spine, one net between repeaters 2,000 um apart,
+broke the clock-net slew limit (design review row L23). Run l16 (commit
+c3ddd50) repeats the layout from the scan stage with repeaters every
+1,000 um, which trial ts1000 (commit cc6c2a1 with that spacing) showed at
+the tree stage to keep every planted clock net under 1.0 ns of slew and to
+bring the latest `lclk` register 0.20 ns earlier. Routed and extracted,
+l16 has no clock-net pin over the slew limit before its ECO rounds (l15:
+26; excerpt in `doc/reports/route_l16.txt`, from
+`scripts/planted_clock_slew.tcl`). It has not finished and has no GDS, so
+its layout has no picture yet; the latest picture is release 1.3's
+(`runs/closure.rst`, Runs l14, l15 and l16).
+
 Release 1.3's RTL and flow are those of its tag. The `main` branch
 differs from it in the RTL (rows S15 and S16) and in the trunk repeater
 spacing of the clock tree (row L23).
