@@ -133,8 +133,10 @@ read on ``pclk`` (SRAM port 1), and the read data is registered at once.
 
 Words left by a damaged frame are discarded at the frame boundary. The
 gearbox passes each start of vertical blanking from the parser down its
-pipeline beside the words, and the write side records the write address at
-that point as the frame end address. A ``cdc_handshake`` carries it to
+pipeline beside the words, and the write side records as the frame end
+address the write address past every word written up to and in the cycle of
+that blanking start, since a line's last word can be written on the same
+edge. A ``cdc_handshake`` carries it to
 ``pclk``. At the start of the output's vertical blanking the read address
 jumps to the frame end address, so the discard takes one cycle, and the words
 of the next frame that are already written stay in the buffer. An address

@@ -37,6 +37,7 @@ module line_buffer (
   logic [9:0] read_gray_wr;
   logic [9:0] write_binary_q;
   logic [9:0] write_gray_d;
+  logic [9:0] write_binary_next;
   logic       full;
   logic       write;
 
@@ -56,6 +57,7 @@ module line_buffer (
 
   assign full = write_gray_q == {~read_gray_wr[9:8], read_gray_wr[7:0]};
   assign write = writer_up_q & wr_valid & ~full;
+  assign write_binary_next = write ? write_binary_q + 10'd1 : write_binary_q;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -72,7 +74,7 @@ module line_buffer (
     if (!reader_running) begin
       write_gray_d = '0;
     end else if (write) begin
-      write_gray_d = binary_to_gray(write_binary_q + 10'd1);
+      write_gray_d = binary_to_gray(write_binary_next);
     end else begin
       write_gray_d = write_gray_q;
     end
@@ -82,8 +84,8 @@ module line_buffer (
     write_gray_q <= write_gray_d;
     if (!reader_running) begin
       write_binary_q <= '0;
-    end else if (write) begin
-      write_binary_q <= write_binary_q + 10'd1;
+    end else begin
+      write_binary_q <= write_binary_next;
     end
   end
 
@@ -102,6 +104,8 @@ module line_buffer (
   end
 
   // frame end address
+  // It lies past every word written up to and in the cycle of the blanking start, since a
+  // line's last word and the blanking start can reach the buffer on one edge.
   logic [9:0] frame_end_q;
   logic       frame_end_toggle_q;
 
@@ -110,7 +114,7 @@ module line_buffer (
       frame_end_q <= '0;
       frame_end_toggle_q <= 1'b0;
     end else if (wr_frame_end) begin
-      frame_end_q <= write_binary_q;
+      frame_end_q <= write_binary_next;
       frame_end_toggle_q <= !frame_end_toggle_q;
     end
   end
