@@ -180,10 +180,10 @@ specification and of Ports and Registers.
      - The jump is bounded by the write pointer seen at the output's vertical blanking, so it never passes words written after that instant. A frame end address beyond that pointer is kept for the next vertical blanking.
      - ``+test=resets_together``: one-line frames after all resets (160 pixels in 200 × 12 frames, 232 pixels in 272 × 6 frames), every pixel bit-exact with no underflow, and a hidden FS after which the next two frames must be bit-exact
    * - S16
-     - The elastic buffer judged an overflow only on the read side, from a write pointer that lags the writer by up to three ``lclk`` cycles. A lane held 8 to 11 symbols beyond the skew tolerance had its oldest entry overwritten before the read side saw an occupancy above ``ELASTIC_DEPTH``, and the newer word was read in its place without a count.
+     - The elastic buffer judged an overflow only on the read side, from a write pointer that lags the writer by up to three ``lclk`` cycles. A lane held 12 to 15 symbols beyond the skew tolerance had its oldest entry overwritten before the read side saw an occupancy above ``ELASTIC_DEPTH``, and the newer word was read in its place without a count.
      - high
      - Each entry stores the lap of the write pointer in which it was written. A readable entry whose lap differs from the reader's is an overflow, taken through one flop that feeds only the overflow flop, because the lap bit changes on the lane clock. The overflow is counted and restarts the search as before.
-     - ``make test``: lane 3 late by 4 × (``ELASTIC_DEPTH`` − 4) + 8 and + 11 symbols at depths 8, 16 and 24, every stretch of alignment equal to the model and at least one overflow counted; ``+test=bs_errors``: lane 1 11 symbols beyond the tolerance across six link resets, no failed BS check and the held lanes counting an overflow
+     - ``make test``: lane 3 late by 4 × (``ELASTIC_DEPTH`` − 4) + 8 and + 11 symbols at depths 8, 16 and 24, every stretch of alignment equal to the model and at least one overflow counted; ``+test=bs_errors``: lane 1 15 symbols beyond the tolerance across six link resets, no failed BS check and the held lanes counting an overflow
    * - L1
      - Placement repair and the clock tree estimated wires from the technology LEF, at 0.078 to 0.086 fF/um, while extraction of run f1 gave 0.166 to 0.208 fF/um. Every estimate was half the real load, and run f1 ended with 12,050 slew misses and setup at -2.625 ns.
      - high

@@ -151,13 +151,14 @@ After reset
 
 The registers of a domain answer an APB access only once that domain's
 status has reached ``aclk`` after the last of the resets that reach it has
-been released. The first access answered normally is one whose setup phase
-is sampled on the later of the eighth ``aclk`` edge after the release and
-the first ``aclk`` edge at least six cycles of the domain's own clock plus
-four ``aclk`` cycles after it. That is
+been released. An access whose setup phase is sampled before the eighth
+``aclk`` edge after the release completes with an error, one sampled on or
+after the later of that edge and the first ``aclk`` edge at least six cycles
+of the domain's own clock plus four ``aclk`` cycles after the release is
+answered normally, and one in between gets either. The later bound is
 0.17 µs for a lane, for the link side and for the pixel side at 77 MHz, and
-0.68 µs (34 ``aclk`` cycles) for the pixel side at 10 MHz. Until then an
-access to them completes with an error, as given under APB protocol. An
+0.68 µs (34 ``aclk`` cycles) for the pixel side at 10 MHz. An access not
+answered normally completes with an error, as given under APB protocol. An
 access in the first ``aclk`` cycle after the reset of another domain ends
 therefore has a defined outcome: the ``aclk`` registers answer, and the
 registers of a domain that the reset reached return the error response.

@@ -592,22 +592,23 @@ symbols of skew tolerance. In steady state the read side runs faster than
 the writer and the buffer sits nearly empty. The occupancy seen by the write
 side is the pointer lag, up to three ``lclk`` cycles (37.5 ns, two and a
 half lane words) rounded up to three entries, plus one entry for the
-rotation that needs the next word. While the deskew holds an early lane,
-that lane's buffer gains one entry per four symbols of skew. The skew that
-the buffer absorbs without overflow is therefore 4 × (``ELASTIC_DEPTH`` − 4)
-symbols. The three-entry buffers at the deskew input are kept for the
+rotation that needs the next word, plus one entry for the last cycle of the
+hold and for the cycles that the aligned reading skips while the lane clock
+phases wander. While the deskew holds an early lane, that lane's buffer
+gains one entry per four symbols of skew. The skew that the buffer absorbs
+without overflow is therefore 4 × (``ELASTIC_DEPTH`` − 5) symbols. The three-entry buffers at the deskew input are kept for the
 synchronizer phases and are not counted.
 
 The three entries of pointer lag hold while the lag stays within three lane
 words (44.4 ns), that is while the Gray bus adds at most 6.9 ns of wire to
 the 37.5 ns above. At the 10 ns bound of the Gray bus the lag would take
-four entries, and depth 8 would still absorb 12 symbols against the eight
-of the workload.
+four entries, and depth 8 would still absorb the eight symbols of the
+workload.
 
 The deskew's two windows follow the depth. The skip window is
 (``ELASTIC_DEPTH`` − 4) × 6 / 5 + 6 ``lclk`` cycles, with the division
 rounded down. Four symbols at the slowest lane clock take 1.19 cycles, so
-the window covers the tolerated skew with about four cycles to spare for the
+the window covers the tolerated skew with about five cycles to spare for the
 BS slot in the lane word, the lane clock phases and the synchronizers. The
 hold window is eight cycles longer. A held lane overflows within about
 ``ELASTIC_DEPTH`` + 4 lane words, at least three cycles before the hold
@@ -617,9 +618,9 @@ which is counted and restarts the search.
 ==============  ================  ===========  ===========
 ELASTIC_DEPTH   skew tolerance    skip window  hold window
 ==============  ================  ===========  ===========
-8               16 symbols        10 cycles    18 cycles
-16              48 symbols        20 cycles    28 cycles
-24              80 symbols        30 cycles    38 cycles
+8               12 symbols        10 cycles    18 cycles
+16              44 symbols        20 cycles    28 cycles
+24              76 symbols        30 cycles    38 cycles
 ==============  ================  ===========  ===========
 
 Every accepted depth covers the eight symbols of lane-to-lane skew that the
@@ -630,8 +631,8 @@ Ports and Registers. The skip ends only in a gap of a whole window between
 the BS of one line on the latest lane and the BS of the next line on the
 earliest lane. The line must therefore hold the tolerated skew, 3.375
 symbols per cycle of the window and about eight symbol times for the lane
-word and the phases, which comes to 58, 124 and 190 symbol times at depths
-8, 16 and 24. The rule leaves about 20 symbol times of margin. In a shorter
+word and the phases, which comes to 54, 120 and 186 symbol times at depths
+8, 16 and 24. The rule leaves about 24 symbol times of margin. In a shorter
 line with the full skew the skip does not end, and the lanes are not
 aligned. The hold window, at most 129 symbol times, is shorter than any line
 within the rule, so a lane that loses its BS during the search is never

@@ -182,8 +182,8 @@ lane 3 late by 4 × (``ELASTIC_DEPTH`` − 4)     every stretch of alignment equ
 + 8 and + 11 symbols at depths 8, 16 and 24,   check, ``MSA_ERRORS`` at 0, no more restarts out of alignment
 an SR on every line, pixels from symbol 18     than overflows counted, and at least one overflow counted over
 of each active line                            the case
-short lines, no skew, lane phases wandering    as for the latest lane at the tolerance, over about 24
-over a whole period, depth 16                  alignments
+short lines, no skew, lane phases wandering    as for the latest lane at 4 × (``ELASTIC_DEPTH`` − 4) symbols,
+over a whole period, depth 16                  over about 24 alignments
 =============================================  ==================================================================
 
 The short-line case takes its line length per lane from
@@ -312,9 +312,10 @@ The following weaknesses are known and not yet covered or fixed.
   cycles after the check sees it. The overwritten word can be popped in
   that time, and the restart drops it before it reaches the aligned
   vector. ``make test`` compares every aligned word with the model for a
-  lane 8 and 11 symbols beyond the skew tolerance at depths 8, 16 and 24,
-  and ``+test=bs_errors`` checks the counts at 11 beyond and depth 16.
-  Skews of 1 to 7 symbols beyond the tolerance are not run. An entry
+  lane 12 and 15 symbols beyond the skew tolerance at depths 8, 16 and 24,
+  and ``+test=bs_errors`` checks the counts at 15 beyond and depth 16.
+  Between the tolerance and 12 symbols beyond it only 4 beyond is run (16,
+  48 and 80 symbols, with still lane phases). An entry
   that the writer changes within the capture aperture of the ``lclk`` edge
   at which it is read can be counted or not, which simulation cannot show.
 - Sign-off's mutation check at commit 48305d1 caught 30 of 30 mutants and

@@ -978,9 +978,10 @@ module edp_rx_tb;
     skew_beyond_tolerance();
   endtask
 
-  // Lane 1 moves to 47 symbols plus its 3.7 ns phase behind lane 0, 48 symbol times, which is
-  // the skew that depth 16 absorbs. Lane 3 moves to 17 symbols plus its phase. The delay is
-  // added during a link reset, so the search starts at another point of a line.
+  // Lane 1 moves to 47 symbols plus its 3.7 ns phase behind lane 0, 48 symbol times, which
+  // depth 16 absorbs with the lane phases still, four above its tolerance of 44. Lane 3 moves
+  // to 17 symbols plus its phase. The delay is added during a link reset, so the search starts
+  // at another point of a line.
   task automatic skew_at_tolerance();
     logic [31:0] value;
     realtime released;
@@ -1009,7 +1010,7 @@ module edp_rx_tb;
     expect_register(REG_STATUS, 32'h40, 32'h40, "48 symbols of skew, aligned");
   endtask
 
-  // Lane 1 moves 11 symbols beyond the 48 that depth 16 absorbs. The writers of the held lanes
+  // Lane 1 moves 11 symbols beyond those 48, 15 beyond the tolerance. The writers of the held lanes
   // then reach their oldest unread entries at about the time the deskew lets them go, and each
   // entry overwritten before it is read must count as an overflow and restart the search, so no
   // BS check fails. Each of six link resets starts the search at another point of a line.
@@ -1048,7 +1049,7 @@ module edp_rx_tb;
                        trial, status[31:16], overflows));
     end
 
-    // the other lanes follow by 11 symbols, so the skew is back at the tolerance
+    // the other lanes follow by 11 symbols, so the skew is back at 48
     link_rst_n = 0;
     source.delay_lane(0, 11);
     source.delay_lane(2, 11);

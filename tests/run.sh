@@ -179,7 +179,8 @@ deskew_case() {
   result $status "$label"
 }
 
-# skew up to the tolerance of 4 x (ELASTIC_DEPTH - 4) symbols, link resets at different points of a line
+# skew up to 4 x (ELASTIC_DEPTH - 4) symbols, four beyond the tolerance of 4 x (ELASTIC_DEPTH - 5), with the
+# lane phases still, link resets at different points of a line
 long_lines=(--frames 8 --symbols-per-line 350 --sr-interval 4 --msa-line 0)
 for skew in 8:0,7,5,16 16:0,17,5,48 16:51,17,5,3 24:0,17,5,80; do
   depth=${skew%%:*}
@@ -211,7 +212,7 @@ else
   result 1 "overflow check fails where a held lane counts no overflow (no $fault_case log)"
 fi
 
-# With lane 3 8 or 11 symbols beyond the tolerance, the writers of the held lanes reach their
+# With lane 3 12 or 15 symbols beyond the tolerance, the writers of the held lanes reach their
 # oldest unread entries at about the time the deskew lets them go. An SR opens every line, so
 # the descrambler is in step at every alignment after a link reset, and pixel data fills each
 # active line from symbol 18, so a word read in place of another differs from it.

@@ -157,7 +157,7 @@ and are estimates.
 | pixels per pclk | 2 | 2.00 | bench workload, l18's sign-off at 81cb3d7 (release 1.4) | met |
 | BS on latest lane to aligned vector | 12 lclk | 9.06 lclk worst of 202 sampled phases at each of depths 8, 16, 24; 10.38 derived | own test R1, e2ec644 (210-symbol lines) | met (sampled) |
 | Gray one-bit rule | one bit a source edge | no violation at depths 8, 16, 24 | own test R6, e2ec644 | met |
-| lane skew tolerance | 4 x (`ELASTIC_DEPTH` - 4) symbols | aligned at 16, 48 and 80 symbols (depths 8, 16, 24) without overflow; 4 x `ELASTIC_DEPTH` + 40 and + 80 overflow, every held lane counting, and restart; 8 and 11 symbols beyond the tolerance counted at depths 8, 16 and 24 | own tests, be9b526 | met |
+| lane skew tolerance | 4 x (`ELASTIC_DEPTH` - 5) symbols | aligned at 16, 48 and 80 symbols (depths 8, 16, 24, lane phases still) without overflow; 4 x `ELASTIC_DEPTH` + 40 and + 80 overflow, every held lane counting, and restart; 12 and 15 symbols beyond the tolerance counted at depths 8, 16 and 24 | own tests, be9b526 | met |
 | minimum line length | 8 x `ELASTIC_DEPTH` + 16 symbols per lane | every alignment of 25 at 144 symbols, depth 16 | own test, e2ec644 | met |
 | starting utilization | 45% | 46.3% placed (44.5% at the floorplan in the frozen outline) | l18's placement, 6a5d4f3 | met |
 | placed cells | about 36,000 | 41,770 at placement (synthesis 38,595) | l18's placement, 6a5d4f3 | 16% over, see `runs/size.rst` |
@@ -265,7 +265,7 @@ feeds each check a broken copy that it must fail.
 | `rtl/` | SystemVerilog, one module per file, top `edp_rx` |
 | `tb/` | the self-checking testbench `edp_rx_tb` |
 | `model/` | the reference model |
-| `tests/` | own tests: BS latency, Gray rule, skew tolerance and overflow beyond the buffer at depths 8, 16 and 24, a lane 8 and 11 symbols beyond the tolerance at depths 8, 16 and 24, the minimum line length, decoder table |
+| `tests/` | own tests: BS latency, Gray rule, skew tolerance and overflow beyond the buffer at depths 8, 16 and 24, a lane 12 and 15 symbols beyond the tolerance at depths 8, 16 and 24, the minimum line length, decoder table |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `mk/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage |
 | `scripts/` | floorplan check, picture, own sign-off scripts |
