@@ -9,7 +9,7 @@ first written. Rows S6 to S9 are faults found after RTL freeze, each fixed
 in the RTL with a test: S6 to S8 in function and S9 in the tracker's loop,
 which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
-in them. Rows S11 to S16 are faults of the released RTL that simulation at
+in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
 fix. Rows L1 to L27 are faults of the layout, the flow and the own checks
 that the runs from f1 to l18 and the trials between them showed. Every fix of a function fault is part of the block
@@ -184,6 +184,11 @@ specification and of Ports and Registers.
      - high
      - Each entry stores the lap of the write pointer in which it was written. A readable entry whose lap differs from the reader's is an overflow, taken through one flop that feeds only the overflow flop, because the lap bit changes on the lane clock. The overflow is counted and restarts the search as before.
      - ``make test``: lane 3 late by 4 × (``ELASTIC_DEPTH`` − 4) + 8 and + 11 symbols at depths 8, 16 and 24, every stretch of alignment equal to the model and at least one overflow counted; ``+test=bs_errors``: lane 1 15 symbols beyond the tolerance across six link resets, no failed BS check and the held lanes counting an overflow
+   * - S17
+     - A line's last word and the VB-ID of the next line can reach the gearbox in one cycle, and the line buffer then took the frame end address before that cycle's write, so it pointed at the frame's last word. A discard landed on that word and kept it. After an output frame cut by the lock at a change from 184 × 2 to 88 × 1 pixels, the first 88 × 1 frame showed pixels 176 and 177 of the old frame's last line first and never showed its own pixels 80 to 87.
+     - high
+     - The frame end address is the write address after that cycle's write, so it lies past every word written up to and in the cycle of the blanking start.
+     - ``+test=stream_faults``: four cuts from 184 × 2 to 88 × 1 frames, the last 184 × 2 frame ending on each symbol phase, the three 88 × 1 frames after each bit-exact with 88 pixels each; the RTL before the fix fails the cuts on two of the four phases
    * - L1
      - Placement repair and the clock tree estimated wires from the technology LEF, at 0.078 to 0.086 fF/um, while extraction of run f1 gave 0.166 to 0.208 fF/um. Every estimate was half the real load, and run f1 ended with 12,050 slew misses and setup at -2.625 ns.
      - high

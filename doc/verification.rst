@@ -124,11 +124,17 @@ rate steps                 Short frames with ``pclk`` following the word, lanes 
                            must leave every MSA register at the values of the last full MSA. Three MSAs
                            with lane 0, 1 or 2 garbled must each be dropped, counted in ``MSA_ERRORS`` and
                            raise no ``msa_update``, and the next whole MSA must be taken. Scrambling is
-                           switched while a lane is in reset and as another leaves reset. Last, in 64-pixel
+                           switched while a lane is in reset and as another leaves reset. Then, in 64-pixel
                            lines (``Htotal`` 112) of 120-line frames with four blanking lines, ``pclk`` runs at
                            a third of the stream's rate for one frame, so the line buffer overflows, and is
                            back at the stream's rate within that frame's blanking: the next frame must be
-                           bit-exact.
+                           bit-exact. Last, with ``pclk`` at the stream's rate and the last transfer unit of
+                           each line running up to the BS, 184 × 2 frames (``Htotal`` 272) change four times
+                           to 88 × 1 (``Htotal`` 174), announced in the last 184 × 2 frame's blanking. The
+                           lock cuts that frame's output in its second line. The frame ends on each of the
+                           four symbol phases in turn, so in two of the four its last word and the VB-ID
+                           after it reach the line buffer in one ``lclk`` cycle. The three 88 × 1 frames
+                           after each cut must be bit-exact with 88 pixels counted in each, and no underflow.
 ``+test=registers``        Reset values, access types, every error response, unmapped addresses and the
                            wait state of the packet window. Each RW register keeps its value while the
                            others are written, and with the tracker off ``pll_freq`` equals ``PLL_BASE``,

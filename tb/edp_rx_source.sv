@@ -36,6 +36,17 @@ module edp_rx_source
   int garble_msa_lane = -1;
   int garbled_msa_sent = 0;
 
+  // The last transfer unit of each active line can carry its pixel bytes up to the next BS,
+  // with no FS or FE. The frame end_align_frame can be made to end on a symbol count (lane 0,
+  // from start) of end_align_residue modulo 4, by lengthening its first line built after the
+  // setting by 0 to 3 symbols, so that a sweep of the residue meets every phase of the
+  // receiver's four-symbol cycle. Lane 0's skew and slips count.
+  bit     open_last_unit = 0;
+  int     end_align_frame = -1;
+  int     end_align_residue = 0;
+  int     end_align_stretch = -1;
+  longint symbols_queued = 0;
+
   // MSA placement and content
   int            msa_line = 1;
   int            msa_gap_frame = -1;
@@ -136,6 +147,14 @@ module edp_rx_source
     bytes_per_lane = 3 * format.hwidth / 4;
     vblank = lead_in > 1 || (lead_in == 0 && line_in_frame < vblank_lines);
     length = line_length(line_number);
+    if (lead_in == 0 && frame == end_align_frame) begin
+      longint frame_end = symbols_queued;
+      for (int i = line_in_frame; i < format.vtotal; i++)
+        frame_end += line_length(line_number + i - line_in_frame);
+      end_align_stretch = int'(((longint'(end_align_residue) - frame_end) % 4 + 4) % 4);
+      length += end_align_stretch;
+      end_align_frame = -1;
+    end
     for (int k = 0; k < 4; k++) begin
       symbols[k] = new[length];
       for (int p = 0; p < length; p++)
@@ -232,13 +251,17 @@ module edp_rx_source
     if (!vblank && lead_in == 0) begin
       int active_line = line_in_frame - vblank_lines;
       int start;
+      int last_count;
       units = 0;
       placed = 0;
       while (placed < bytes_per_lane) begin
+        last_count = bytes_per_lane - placed;
         placed += unit_bytes(units);
         units++;
       end
-      start = length - 64 * units;
+      if (last_count > unit_bytes(units - 1))
+        last_count = unit_bytes(units - 1);
+      start = open_last_unit ? length - 64 * (units - 1) - last_count : length - 64 * units;
       if (start < 5)
         $fatal(1, "line format leaves no horizontal blanking");
       for (int k = 0; k < 4; k++) begin
@@ -259,6 +282,8 @@ module edp_rx_source
             endcase
             byte_index++;
           end
+          if (open_last_unit && unit == units - 1)
+            continue;
           symbols[k][base + count] = make_symbol(TAG_MARK, 1, SYM_FS);
           if (frame == hide_fs_frame && active_line == hide_fs_line && unit == hide_fs_unit)
             symbols[k][base + count] = make_symbol(TAG_OTHER, 0, 8'h5a);
@@ -279,6 +304,7 @@ module edp_rx_source
           lane_queue[k].push_back(make_symbol(TAG_OTHER, 0, 8'h00));
       end
     end
+    symbols_queued += length + ((slip_lane == 0) ? 1 : 0);
     slip_lane = -1;
 
     line_number++;
@@ -296,6 +322,7 @@ module edp_rx_source
     line_in_frame = 0;
     lead_in = 3;
     bs_count = 0;
+    symbols_queued = skew[0];
     for (int k = 0; k < 4; k++) begin
       lane_queue[k].delete();
       for (int i = 0; i < skew[k]; i++)
@@ -309,6 +336,8 @@ module edp_rx_source
     for (int i = 0; i < symbols; i++)
       lane_queue[lane].push_front(make_symbol(TAG_OTHER, 0, 8'h00));
     skew[lane] += symbols;
+    if (lane == 0)
+      symbols_queued += symbols;
   endtask
 
   task automatic add_packet(input int words, input int gap, input int salt, output packet_t packet);

@@ -2243,6 +2243,7 @@ module edp_rx_tb;
     wait_lines(3);
     end_damage("scrambling off, written as lane 1 left reset");
     overflow_in_one_frame();
+    cut_frames_ending_on_a_word();
   endtask
 
   function automatic realtime stream_pclk_period();
@@ -2295,6 +2296,85 @@ module edp_rx_tb;
       fail("overflow in one frame: no line-buffer overflow counted with pclk at a third of the stream's rate");
     $display("overflow in one frame: %0d words dropped", errors_after[15:0] - errors_before[15:0]);
     wait_frame_checked(frame + 2, "frame after a line-buffer overflow");
+  endtask
+
+  // 184 x 2 pixels in 272 x 7 frames, and 88 x 1 in 174 x 7, with the M/N of the short format
+  function automatic video_format_t two_line_format();
+    video_format_t two = short_format();
+    two.htotal = 272;
+    two.hstart = 56;
+    two.hwidth = 184;
+    two.hsw = 26;
+    two.hsp = 1;
+    two.vtotal = 7;
+    two.vstart = 3;
+    two.vheight = 2;
+    two.vsw = 1;
+    two.vsp = 1;
+    return two;
+  endfunction
+
+  function automatic video_format_t one_line_cut_format();
+    video_format_t one = two_line_format();
+    one.htotal = 174;
+    one.hstart = 52;
+    one.hwidth = 88;
+    one.hsw = 4;
+    one.hsp = 0;
+    one.vstart = 4;
+    one.vheight = 1;
+    one.vsw = 3;
+    return one;
+  endfunction
+
+  // With pclk at the stream's rate, 184 x 2 frames whose last transfer unit runs up to the BS
+  // change to 88 x 1, announced in the blanking of the last 184 x 2 frame. The first 88 x 1
+  // frame's blanking arrives while the output shows that frame's second line, so the lock cuts
+  // it, and the output's vertical blanking discards the rest. The last 184 x 2 frame ends on
+  // each of the four symbol phases in turn, so in two of the four cuts its last word and the
+  // VB-ID after it reach the receiver in one cycle. Every 88 x 1 frame after each cut must be
+  // exact from its first pixel, with its 88 pixels counted.
+  task automatic cut_frames_ending_on_a_word();
+    video_format_t two = two_line_format();
+    video_format_t one = one_line_cut_format();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    longint checked;
+    realtime limit;
+    int frame;
+    source.open_last_unit = 1;
+    for (int residue = 0; residue < 4; residue++) begin
+      string what = $sformatf("cut 184 x 2 frame ending on symbol phase %0d", residue);
+      announce_format(two, $sformatf("%s, 184 x 2 frames before it", what));
+      apb_read_up(REG_PIXEL_STATUS, status_before);
+      while (!(source.lead_in == 0 && source.line_in_frame == 1))
+        @(posedge lclk);
+      frame = source.frame;
+      source.end_align_frame = frame;
+      source.end_align_residue = residue;
+      source.next_format = one;
+      source.next_format_frame = frame;
+      pending_format = one;
+      pending_frame = frame + 1;
+      htotal_changes[frame + 1] = 1;
+      limit = $realtime + 3 * two.vtotal * line_time();
+      while (current_frame < frame + 1 && $realtime < limit)
+        @(posedge pclk);
+      if (pending_frame >= 0)
+        fail($sformatf("%s: the output never took the 88 x 1 timing", what));
+      checked = pixels_checked;
+      wait_frame_checked(frame + 3, what);
+      if (pixels_checked - checked != 3 * one.hwidth)
+        fail($sformatf("%s: %0d pixels checked in the three 88 x 1 frames after it, expected %0d", what,
+                       pixels_checked - checked, 3 * one.hwidth));
+      apb_read_up(REG_PIXEL_STATUS, status_after);
+      if (status_after[31:16] != status_before[31:16])
+        fail($sformatf("%s: %0d underflows", what, status_after[31:16] - status_before[31:16]));
+      $display("%s: the frame was lengthened by %0d symbols, %0d pixels checked after it", what,
+               source.end_align_stretch, pixels_checked - checked);
+      check_msa(what);
+    end
+    source.open_last_unit = 0;
   endtask
 
   task automatic check_rw(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] pattern);
