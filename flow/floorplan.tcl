@@ -128,6 +128,16 @@ for {set m 0} {$m < 5} {incr m} {
   $blockage setSoft
 }
 
+# The channel between the packet memory and the row above it is closed at its east end by
+# the core edge. Run l19's placement filled it with line-buffer control up to that edge, and
+# global routing overflowed at the corner of the east slice (58 overflows), where run l18,
+# whose placement left the channel's east part nearly empty, had none.
+set packet_box [$packet getBBox]
+set blockage [odb::dbBlockage_create $block \
+  [expr {[$packet_box xMin] - [dbu $mouth_um]}] [expr {[$packet_box yMax] + [dbu $halo_um]}] \
+  [dbu $core_x1] [expr {[dbu $row_y] - [dbu $halo_um]}]]
+$blockage setSoft
+
 # pins
 set pin_pitch_x 3.68
 set pin_pitch_y 4.08
