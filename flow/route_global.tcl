@@ -21,7 +21,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # routing with 366 overflows, 263 of them on met4, after 50 iterations and ten minutes; with
 # 0.60, 0.30, 0.05 and 0.05 the same tree routed without overflow in 48 s on 4.62 m of wire
 # (trial grt_b), and met1 took 36% of its capacity against 41% before.
-foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.60 0.30 0.05 0.05}] {
+# Run l19's two placements overflowed 58 and 63 times with those, almost all on met3 and met4,
+# which keep only 5% back, at the south-east corner of the east slice, at the corner of the
+# register block's region and on the slices' north edges. On the second one, 0.60 and 0.20
+# (trial g1) left 29 on met3 and met4, and 0.55 and 0.25 (trial g2) routed without overflow on
+# 4.66 m of wire, with met1 at 36% of its capacity and 32% of the demand.
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.55 0.25 0.05 0.05}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
