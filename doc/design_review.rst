@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L27 are faults of the layout, the flow and the own checks
-that the runs from f1 to l18 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L28 are faults of the layout, the flow and the own checks
+that the runs from f1 to l19 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -324,3 +324,8 @@ specification and of Ports and Registers.
      - high
      - The closing round, ahead of its timing repair, sizes up the clock buffer that drives each register clock pin over 135 ps at tt, up to clkbuf_16, and the one above it only where pins stay over (up to three levels), and gives each group of at most three registers that drive output ports more than 0.35 ns before the latest of their clock a padding buffer of its own from the ladder of row L18 (``flow/clock_close.tcl``); its timing repair then mends what the moved clocks cost.
      - Run l18: 18 clock buffers sized up, no register clock pin over 135 ps at tt on the round's parasitics, 10 groups of ``lclk`` output registers padded (from 3.649 to 4.343 ns at ss before, 4.115 to 4.343 after), 26 hold buffers, setup +0.105 ns on the round's estimate; sign-off's clock check then failed on one padding buffer with six registers (232 ps at tt) and on port spread in ``lclk`` and ``aclk``, from registers that the three levels of sizing had made early. With the leaf buffers alone and three registers a buffer at most (commit 81cb3d7): 12 buffers sized up, 10 groups padded, and the recording sign-off run passed every check, clock-pin slew 134.44 ps worst at tt and port skew 0.425 ns worst (release 1.4)
+   * - L28
+     - Run l19's placement of the RTL with row S17's fix overflowed global routing 58 times (met3 45, met4 11), at the south-east corner of slice 5, because line-buffer control filled the channel between the packet memory and the row up to the core's east edge, which closes it. With that channel blocked, the next placement overflowed 63 times (met3 30, met2 15, met4 12, met1 6), at the north-west corner of the register block's region, where the status copies enter the read multiplexer, and on the slices' north edges. met3 and met4 keep back only 5% of their capacity, so nothing more could be freed there.
+     - high
+     - A soft blockage covers the channel between the packet memory and the row, as over the slice channels. Global routing keeps back 55% of met1 and 25% of met2, where it kept 60% and 30%, so that runs at the crowded corners can drop to the lower layers.
+     - Run l19: trial g1 (0.60 and 0.20) left 29 overflows on met3 and met4; trial g2 and the run's own global route with 0.55 and 0.25 routed without overflow on 4.66 m of wire (4.86 m before), with met1 at 32% of the demand
