@@ -103,6 +103,11 @@ l18c2    7c85a30   ECO (closing)    +0.105    0.00     0.034  0         0      n
 l18s2    7c85a30   sign-off (part)  n/r       n/r      n/r    0         n/r    n/r         n/r     stopped  Run l18's sign-off and the clock closing
 l18c3    81cb3d7   ECO (closing)    +0.105    0.00     0.034  0         0      n/r         n/r     539 s    Sign-off of run l18 (release 1.4)
 l18s     81cb3d7   sign-off (GDS)   +0.087    0.00     0.034  0         0      580,046     41,770  ~1,900 s Sign-off of run l18 (release 1.4)
+l19a     76d3137   global route     n/r       n/r      n/r    58        n/a    2,471,944   41,800  n/r      Run l19
+l19b     b29baa9   global route     +0.044    0.00     0.101  63        n/a    2,470,132   41,741  n/r      Run l19
+g1       b29baa9   global route     n/r       n/r      n/r    29        n/a    n/r         41,741  n/r      Run l19
+g2       b29baa9   global route     n/r       n/r      n/r    0         n/a    n/r         41,741  124 s    Run l19
+c37      71866c7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,021 s  (continuous integration)
 c36      ea0878a   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,339 s  (continuous integration)
 c35      8d4c1d7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,305 s  (continuous integration)
 c34      7c85a30   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,300 s  (continuous integration)
@@ -164,7 +169,13 @@ iterations on the placed database, without the clock tree.
 Continuous integration
 ----------------------
 
-Run c36 (commit ea0878a, with the margin repair in one procedure), in a
+Run c37 (commit 71866c7, with the line buffer's frame end fix, the new
+bench case, the soft blockage and the global-route layer settings of run
+l19), in a clean clone with an empty home at low priority beside run l19's
+detailed routing, passed in 2,021 s: synthesis 30 s, floorplan 9 s, power
+grid 10 s, plain placement 404 s, the early sign-off check 236 s, the
+floorplan check 7 s and the own tests 129 s (35 of 35), with the sign-off
+checks at 2,017 s beside the flow. Run c36 (commit ea0878a, with the margin repair in one procedure), in a
 clean clone with an empty home on an otherwise idle machine, passed in
 1,339 s: synthesis 34 s, floorplan 11 s, power grid 12 s, plain placement
 264 s, the early sign-off check 115 s, the floorplan check 5 s and the own
