@@ -42,6 +42,16 @@ beside them.
 
 ## Status
 
+`main` is ahead of release 1.4 by one mend of its RTL (design review row
+S17, commit 76d3137): the line buffer took each frame end address before
+the write of the blanking start's own cycle, so when a line's last word and
+the blanking start reached it together, a discard after an output frame
+cut by the lock kept the old frame's last word, and the next frame showed
+it first and lost its own last eight pixels. **Releases 1.1 to 1.4 carry
+this fault.** The layout of the mended RTL, run l19 (`runs/closure.rst`,
+section Run l19), has routed globally without overflow and is in detailed
+routing, with no sign-off yet, so the figures below are release 1.4's.
+
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
 the sign-off run at commit 81cb3d7 (`runs/signoff.csv`). The `signoff`
 command ends
