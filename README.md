@@ -49,8 +49,19 @@ the blanking start reached it together, a discard after an output frame
 cut by the lock kept the old frame's last word, and the next frame showed
 it first and lost its own last eight pixels. **Releases 1.1 to 1.4 carry
 this fault.** The layout of the mended RTL, run l19 (`runs/closure.rst`,
-section Run l19), has routed globally without overflow and is in detailed
-routing, with no sign-off yet, so the figures below are release 1.4's.
+section Run l19), is not finished and has no sign-off. Its global routing
+overflowed twice (58 and 63 times) and routed clean once a soft blockage
+covered the channel above the packet memory (commit b29baa9) and met1 and
+met2 kept back less of their capacity (commit 7811cc8, design review row
+L28). Its detailed routing then stalled at one crowded corner against the
+west edge of the register block's region, where the APB read multiplexer
+sits: 269 markers after the first passes, 238 of them there, and after
+the antenna repair put 440 diodes into that corner, 1,088 (984 there) and
+then 689 at the last pass read. Two placement trials (cell padding ahead
+of global placement, a lower target density) did not clear the corner. So
+release 1.4 stays the signed-off layout, without the mend, and the figures
+below are release 1.4's. No ECO or metal-change script belongs to one
+layout: the ECO rounds are stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
 the sign-off run at commit 81cb3d7 (`runs/signoff.csv`). The `signoff`
@@ -140,6 +151,9 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   `lclk`, `aclk`, `rclk1` and `rclk3`, `lclk` skew and the `test_clk`
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
+- Open on `main`: a layout of the RTL with row S17's mend. Run l19 stalled
+  in detailed routing (above), so neither sign-off nor the own checks ran
+  on it.
 
 | open item | figure, release 1.4 (run l18, recorded at 81cb3d7) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
@@ -149,13 +163,15 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 | lane insertion | `rclk1` 3.090 ns and `rclk3` 3.023 ns against 3.0; release 1.3: 2.545 to 2.979 ns | `clock_report` | none | not traced |
 | `test_clk` spread in shift | 0.512 ns against 0.4 (0.508 before the clock closing); release 1.3: 0.201 ns | `clock_report` | the shift balance of the second ECO round | not traced |
 
-Continuous integration passes (run c36, commit ea0878a, in a clean clone
-with an empty home, 1,339 s in all; run c35 at 8d4c1d7, the flow of
-release 1.4, passed in 1,305 s). Commit ea0878a moved the margin repair
-that the patch and closing rounds each held into one procedure of
-`flow/electrical.tcl`, tried once on l18's final layout (the closing
-round's session, up to its detailed route) and not through a run of the
-flow; later commits change records and documents only.
+Continuous integration passes (run c37, commit 71866c7, with the mend, the
+new bench case, the soft blockage and the new layer settings, in a clean
+clone with an empty home at low priority beside run l19, 2,021 s in all;
+run c35 at 8d4c1d7, the flow of release 1.4, passed in 1,305 s). Commit
+ea0878a moved the margin repair that the patch and closing rounds each
+held into one procedure of `flow/electrical.tcl`, tried once on l18's
+final layout (the closing round's session, up to its detailed route) and
+not through a run of the flow; commits after 71866c7 change records and
+documents only.
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
