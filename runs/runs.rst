@@ -107,7 +107,7 @@ l19a     76d3137   global route     n/r       n/r      n/r    58        n/a    2
 l19b     b29baa9   global route     +0.044    0.00     0.101  63        n/a    2,470,132   41,741  n/r      Run l19
 g1       b29baa9   global route     n/r       n/r      n/r    29        n/a    n/r         41,741  n/r      Run l19
 g2       b29baa9   global route     n/r       n/r      n/r    0         n/a    n/r         41,741  124 s    Run l19
-l19      7811cc8   detailed route   n/r       n/r      n/r    0         689    n/r         41,741  n/r      Run l19
+l19      7811cc8   detailed route   n/r       n/r      n/r    0         689    2,523,204   41,741  11,865 s Run l19
 pd1      7811cc8   global route     n/r       n/r      n/r    0         n/a    n/r         n/r     n/r      Run l19
 d50      7811cc8   clock tree       +0.036    0.00     0.101  n/a       n/a    n/r         41,794  n/r      Run l19
 c37      71866c7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,021 s  (continuous integration)

@@ -56,8 +56,9 @@ met2 kept back less of their capacity (commit 7811cc8, design review row
 L28). Its detailed routing then stalled at one crowded corner against the
 west edge of the register block's region, where the APB read multiplexer
 sits: 269 markers after the first passes, 238 of them there, and after
-the antenna repair put 440 diodes into that corner, 1,088 (984 there) and
-then 689 at the last pass read. Two placement trials (cell padding ahead
+the antenna repair put 440 diodes into that corner, 689 at the end (620
+there), after 11,865 s of detailed routing against l18's 3,256 s. Its
+first ECO round had started when its make was stopped. Two placement trials (cell padding ahead
 of global placement, a lower target density) did not clear the corner. So
 release 1.4 stays the signed-off layout, without the mend, and the figures
 below are release 1.4's. No ECO or metal-change script belongs to one
@@ -151,9 +152,9 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   `lclk`, `aclk`, `rclk1` and `rclk3`, `lclk` skew and the `test_clk`
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
-- Open on `main`: a layout of the RTL with row S17's mend. Run l19 stalled
-  in detailed routing (above), so neither sign-off nor the own checks ran
-  on it.
+- Open on `main`: a layout of the RTL with row S17's mend. Run l19's
+  detailed routing stalled (above), so neither sign-off nor the own checks
+  ran on it.
 
 | open item | figure, release 1.4 (run l18, recorded at 81cb3d7) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
