@@ -79,7 +79,7 @@ skew 0.867 ns against 0.8 and the `test_clk` spread in shift 0.512 ns
 against 0.4. Release 1.3 failed only the first (4.047 ns). The table of
 open items below gives the figures and the attempts made.
 
-Release 1.4 holds the RTL of `main`, with the two mends of release 1.2's
+Release 1.4 holds the RTL of tag `v1.4`, with the two mends of release 1.2's
 RTL, each a row of the design review with a test that fails without the
 fix (rows S15 and S16): the line buffer no longer discards the only active
 line of a one-line frame, and the elastic buffer counts an entry
@@ -130,9 +130,10 @@ S6 to S10 before release 1.1 (a reset of `pix_rst_n` alone no longer
 raises `line_buffer_error`, a packet that loses its SE is dropped and
 counted, an MSA whose three copies of Mvid disagree is dropped and counted,
 and the M/N tracker pulls `pclk` in from 1% within 2.0 ms with short carry
-chains), rows S11 to S14 after it and rows S15 and S16 after release 1.3.
+chains), rows S11 to S14 after it, rows S15 and S16 after release 1.3 and
+row S17 after release 1.4.
 The netlist of release 1.4 has 38,595 cells after scan replacement (run
-l18) against 36,354 at freeze, and the floorplan keeps the frozen outline,
+l18), that of `main` 38,601 (run l19), against 36,354 at freeze, and the floorplan keeps the frozen outline,
 a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 1,156.00 um.
 
