@@ -16,9 +16,9 @@ module lane_deskew #(
 );
 
   // search windows in link cycles
-  // The skip outlasts the tolerated skew of 4 x (ELASTIC_DEPTH - 4) symbols at the slowest lane
-  // clock by about four cycles. The hold outlasts the fill of a held lane's buffer, so that a
-  // skew beyond the tolerance ends in an overflow.
+  // The skip outlasts a skew of 4 x (ELASTIC_DEPTH - 4) symbols, four above the tolerance, at the
+  // slowest lane clock by about four cycles. The hold outlasts the fill of a held lane's buffer,
+  // so that a skew beyond the tolerance ends in an overflow.
   localparam int SKIP_CYCLES = (ELASTIC_DEPTH - 4) * 6 / 5 + 6;
   localparam int HOLD_CYCLES = SKIP_CYCLES + 8;
   localparam int TIMER_WIDTH = $clog2(HOLD_CYCLES + 1);
