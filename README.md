@@ -172,8 +172,9 @@ run c35 at 8d4c1d7, the flow of release 1.4, passed in 1,305 s). Commit
 ea0878a moved the margin repair that the patch and closing rounds each
 held into one procedure of `flow/electrical.tcl`, tried once on l18's
 final layout (the closing round's session, up to its detailed route) and
-not through a run of the flow; commits after 71866c7 change records and
-documents only.
+not through a run of the flow; commits after 71866c7 change records,
+documents and one RTL comment (8898dad, whose synthesis wrote the same
+netlist as run l19's).
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
