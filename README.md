@@ -58,7 +58,8 @@ west edge of the register block's region, where the APB read multiplexer
 sits: 269 markers after the first passes, 238 of them there, and after
 the antenna repair put 440 diodes into that corner, 689 at the end (620
 there), after 11,865 s of detailed routing against l18's 3,256 s. Its
-first ECO round had started when its make was stopped. Two placement trials (cell padding ahead
+first ECO round (281 cells added or resized, 455 nets rerouted) was in its
+detailed route, at 528 markers, when its make was stopped. Two placement trials (cell padding ahead
 of global placement, a lower target density) did not clear the corner. So
 release 1.4 stays the signed-off layout, without the mend, and the figures
 below are release 1.4's. No ECO or metal-change script belongs to one
