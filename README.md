@@ -59,7 +59,13 @@ sits: 269 markers after the first passes, 238 of them there, and after
 the antenna repair put 440 diodes into that corner, 689 at the end (620
 there), after 11,865 s of detailed routing against l18's 3,256 s. Its
 first ECO round (281 cells added or resized, 455 nets rerouted) was in its
-detailed route, at 528 markers, when its make was stopped. Two placement trials (cell padding ahead
+detailed route, at 528 markers, when its make was stopped. These figures
+are run l19's at commit 7811cc8 (row `mended_layout` in `signoff/pending`);
+its routed layout before the ECO rounds is drawn in
+`doc/images/layout_l19_route.png` (from a GDS streamed from its finish
+database by `flow/gds.py`, drawn by `scripts/layout_picture.py`), and
+`doc/reports/route_l19.txt` holds its route summary and the markers per
+100 um square. Two placement trials (cell padding ahead
 of global placement, a lower target density) did not clear the corner. So
 release 1.4 stays the signed-off layout, without the mend, and the figures
 below are release 1.4's. No ECO or metal-change script belongs to one
@@ -154,9 +160,9 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   `lclk`, `aclk`, `rclk1` and `rclk3`, `lclk` skew and the `test_clk`
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
-- Open on `main`: a layout of the RTL with row S17's mend. Run l19's
-  detailed routing stalled (above), so neither sign-off nor the own checks
-  ran on it.
+- Open on `main`: a layout of the RTL with row S17's mend (row
+  `mended_layout`). Run l19's detailed routing stalled (above), so neither
+  sign-off nor the own checks ran on it.
 
 | open item | figure, release 1.4 (run l18, recorded at 81cb3d7) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
