@@ -40,6 +40,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# a second pass without the regions
+# Global placement holds a group's cells inside its region's box. In run l19 the register
+# block's read multiplexer, drawn west by the status registers that feed it, piled up on both
+# sides of its region's west edge, and detailed routing stalled there on met1 shorts. A pass
+# from the placement as it stands, to a lower overflow, spreads such piles without the box.
+if {$place_mode eq "timing"} {
+  global_placement -skip_initial_place -density $density -overflow 0.07 -timing_driven -routability_driven
+} else {
+  global_placement -skip_initial_place -density $density -overflow 0.07
+}
+
 # a tie cell beside each load
 # Synthesis shares one conb_1 among every load of a value, and in run l1 one of them drove
 # the write masks of all seven SRAMs across the die, at 7.98 ns of slew at ss.
