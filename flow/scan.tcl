@@ -296,7 +296,10 @@ unset_case_analysis [get_ports test_si*]
 set_dont_touch [get_nets test_clk]
 # Without a wire model the estimate has no wire at all, and the 4 mm scan-out nets of
 # the lanes were left unbuffered (run f1).
+# Without the flow's don't-use list, this repair put a probe_p_8 on a chain link in run l20's
+# placement, and the chain rules could not trace the chain through it.
 wire_model
+set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_um
 unset_dont_touch [get_nets test_clk]
