@@ -129,6 +129,67 @@ proc clock_close::repair_slews {} {
     [llength [slow_register_pins]] register clock pins over the margin after"
 }
 
+# drivers of clock nets over the slew or capacitance limit
+# The electrical repair leaves clock nets to the tree. In run l20 the second placement pass
+# drew lane 0's registers east, and the tree's root buffer rclk0_registers (clkbuf_8) stood
+# 1.5 mm from the lane's clock mux (mux2_2): sign-off's electrical check found the mux
+# output at 2.02 ns of slew and 255 fF at ss, against 1.495 ns and 186.8 fF. Each driver of
+# a clock net with a pin over a limit at any corner, on the parasitics of the session and
+# without the repair's margins, which would reach into the trees that balance holds, is
+# sized up one step, a clock mux up to mux2_8 and a clock buffer up to clkbuf_16, for at
+# most driver_rounds rounds.
+namespace eval clock_close {
+  variable driver_rounds 3
+}
+
+proc clock_close::larger_clock_driver {cell} {
+  set name [get_property $cell ref_name]
+  if {[regexp {^sky130_fd_sc_hd__mux2_(\d+)$} $name -> size]} {
+    set sizes {1 2 4 8}
+    set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+    return [expr {$next eq "" ? "" : "sky130_fd_sc_hd__mux2_$next"}]
+  }
+  if {[is_clock_buffer $cell]} {
+    return [larger_clock_buffer $cell]
+  }
+  return ""
+}
+
+proc clock_close::repair_clock_drivers {} {
+  variable driver_rounds
+  set resized 0
+  for {set round 1} {$round <= $driver_rounds} {incr round} {
+    set cells [dict create]
+    set pins [lmap pin [electrical_violators] {expr {[on_clock_net $pin] ? $pin : [continue]}}]
+    foreach pin $pins {
+      set driver [driver_of [get_nets -of_objects [get_pins $pin]]]
+      if {$driver ne ""} {
+        set cell [get_cells -of_objects $driver]
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+    set sized 0
+    dict for {name cell} $cells {
+      set larger [larger_clock_driver $cell]
+      if {$larger eq ""} {
+        puts "clock close: clock net driver $name ([get_property $cell ref_name]) has no larger size"
+        continue
+      }
+      puts "clock close: clock net driver $name from [get_property $cell ref_name] to $larger"
+      replace_cell $cell $larger
+      incr sized
+    }
+    puts "clock close: round $round, [llength $pins] clock-net pins over a limit,\
+      [dict size $cells] drivers, $sized sized up"
+    incr resized $sized
+    if {$sized == 0} {
+      break
+    }
+    reload
+  }
+  return $resized
+}
+
 # register clock pins of a clock that start paths to output ports
 proc clock_close::output_registers {clock} {
   set outputs [get_ports -quiet [lsearch -all -inline -not [lmap port [all_outputs] {get_full_name $port}] test_*]]

@@ -7,8 +7,9 @@
 # the tracker's ratio adder (u_tracker.ratio_gap[0]_reg to u_tracker.fraction[8]_reg,
 # launched 0.65 ns after its capture). This round reads the patched layout with its own
 # extracted parasitics at the three corners. Its func session runs the slew and
-# capacitance repair of the patch round (flow/eco_patch.tcl), the clock-pin slew and
-# output-register spread repair (flow/clock_close.tcl) and then the timing repair
+# capacitance repair of the patch round (flow/eco_patch.tcl), the repair of clock-net
+# drivers over a slew or capacitance limit, the clock-pin slew and output-register spread
+# repair (flow/clock_close.tcl) and then the timing repair
 # with a setup margin (CLOSE_SETUP_MARGIN, default 0.1 ns) for the gap between this
 # session's figures and sign-off's; the design repair does not run. Its shift session
 # repairs hold in shift as the other rounds do. eco.tcl is wrapped and not edited, so that
@@ -28,6 +29,7 @@ proc repair_timing {args} {
     return
   }
   margin_repair "eco close"
+  clock_close::repair_clock_drivers
   clock_close::repair_slews
   clock_close::reload
   clock_close::spread_outputs
