@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L28 are faults of the layout, the flow and the own checks
-that the runs from f1 to l19 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L31 are faults of the layout, the flow and the own checks
+that the runs from f1 to l20 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -329,3 +329,18 @@ specification and of Ports and Registers.
      - high
      - A soft blockage covers the channel between the packet memory and the row, as over the slice channels. Global routing keeps back 55% of met1 and 25% of met2, where it kept 60% and 30%, so that runs at the crowded corners can drop to the lower layers.
      - Run l19: trial g1 (0.60 and 0.20) left 29 overflows on met3 and met4; trial g2 and the run's own global route with 0.55 and 0.25 routed without overflow on 4.66 m of wire (4.86 m before), with met1 at 32% of the demand
+   * - L29
+     - Run l19's detailed routing stalled at the west edge of the register block's region (689 markers, 620 of them in one 100 um square). Global placement holds a group's cells inside its region's box: the read multiplexer, a member of the ``registers`` group because its fan-out reaches the register block alone, was drawn west by the status registers that feed it and rested on the box's west edge, with the free cells that feed it pressed against it from outside, and the regions are removed before legalization. The two densest 20 um bins of the die by signal pins lay there (167 and 153). Padding every cell in global placement (trial pl1) scaled the pile with the rest (180 pins in one bin).
+     - high
+     - After the regions are removed, a second global placement pass starts from the placement as it stands and runs to an overflow of 0.07 without them, so that density and wire length settle what the boxes pressed together (``flow/place.tcl``). It costs the chain rules and ``aclk`` latency: the lanes' ``aclk`` registers drift back west and the ``lclk`` registers nearest the scan pins lie further from them (row L30).
+     - Trials pl1 to pl3; run l20 (pl3's placement): no bin of that corner among the densest of the die, 3.94 m of global wire against 4.66 m and 3,295 antenna diodes against 6,905, 15 markers after detailed routing in 2,497 s
+   * - L30
+     - The scan stage's repair ran without the flow's don't-use list, and on run l20's placement it buffered a 1.2 mm link of chain 7 (``u_pixel.lock_count[3]_reg`` to ``u_line_buffer.rd_data[118]_reg``) with a probe_p_8. The chain rules do not take that cell for a repeater, so the floorplan check on that tree database failed with chain 7 stopping there and 1,301 flops on no chain. The same placement ends chains 0 to 5 1,173 to 1,181 um and chain 6 1,709 um from their ``test_so`` pins, against the chain rules' 1,100 um.
+     - medium
+     - The scan stage reads the flow's don't-use list before its repair. The chain ends are not mended: the ``lclk`` registers nearest the east edge lie about 1,170 um from it after the second placement pass of row L29, and the chain rules stay unmet on run l20's layout (own check ``scan_chains``).
+     - Run l20 (scan stage again at commit 8d521b5): no probe cell in the layout; chain ends as above
+   * - L31
+     - Run l20's first sign-off run failed its electrical check on one clock net: lane 0's clock mux (``u_clocks.u_mux_rclk0.u_cell``, mux2_2) beside the lane's clock pin drove the tree's root buffer ``rclk0_registers`` 1.5 mm away, where the second placement pass of row L29 had drawn lane 0's registers: 2.02 ns of slew and 255.4 fF at ss against 1.495 ns and 186.8 fF, in both modes. The ECO rounds' electrical repair leaves clock nets to the tree.
+     - high
+     - The closing round, ahead of its clock-pin slew repair, sizes up each driver of a clock net with a pin over a slew or capacitance limit on its session's parasitics, without margins, one step a round for up to three rounds: a clock mux up to mux2_8, a clock buffer up to clkbuf_16 (``flow/clock_close.tcl``).
+     - Run l20's closing round again at 1a92002: three pins over, the mux sized to mux2_4, none over in the session; its sign-off run was cut off with the machine

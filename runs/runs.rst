@@ -110,6 +110,15 @@ g2       b29baa9   global route     n/r       n/r      n/r    0         n/a    n
 l19      7811cc8   detailed route   n/r       n/r      n/r    0         689    2,523,204   41,741  11,865 s Run l19
 pd1      7811cc8   global route     n/r       n/r      n/r    0         n/a    n/r         n/r     n/r      Run l19
 d50      7811cc8   clock tree       +0.036    0.00     0.101  n/a       n/a    n/r         41,794  n/r      Run l19
+pl1      2c04fa7   global route     +0.254    0.00     0.101  0         n/a    2,471,682   41,910  n/r      Trials pl1 to pl3
+pl2      2c04fa7   global route     +0.142    0.00     0.101  0         n/a    2,473,280   41,928  n/r      Trials pl1 to pl3
+pl3      cf26cd4   global route     +0.094    0.00     0.100  0         n/a    2,473,492   41,974  n/r      Trials pl1 to pl3
+l20a     cf26cd4   detailed route   n/r       n/r      n/r    0         n/r    2,473,492   41,974  stopped  Run l20
+l20      8d521b5   ECO (closing)    n/r       n/r      n/r    0         0      n/r         41,974  8,920 s  Run l20
+l20s1    8d521b5   sign-off (GDS)   +0.188    0.00     0.034  0         0      567,967     41,974  n/r      Sign-off of run l20
+l20c2    1a92002   ECO (closing)    +0.186    n/r      0.036  0         0      n/r         41,974  680 s    Sign-off of run l20
+l20s2    1a92002   sign-off (GDS)   n/r       n/r      n/r    0         n/r    n/r         41,974  cut off  Sign-off of run l20
+c38      8d521b5   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,634 s  (continuous integration)
 c37      71866c7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,021 s  (continuous integration)
 c36      ea0878a   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,339 s  (continuous integration)
 c35      8d4c1d7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,305 s  (continuous integration)
@@ -171,6 +180,18 @@ iterations on the placed database, without the clock tree.
 
 Continuous integration
 ----------------------
+
+Run c38 (commit 8d521b5, with the second placement pass and the scan
+stage's don't-use list), in a clean clone with an empty home at low
+priority beside run l20's detailed routing and ECO rounds, passed in
+2,634 s: synthesis 91 s, floorplan 47 s, power grid 16 s, plain placement
+403 s, the early sign-off check 165 s, the floorplan check 8 s and the own
+tests 192 s (35 of 35), with the sign-off checks at 2,631 s beside the
+flow. Its clone lay outside the project's checkout folder, so the lock
+check reported nothing to compare (N/A). The bench note read "the runs
+took 47 s in all; over 40 s makes gatesim and mutants slow". A first
+attempt of it, started without the machine's environment (no PDK_ROOT),
+stopped in its SRAM views stage and was ended.
 
 Run c37 (commit 71866c7, with the line buffer's frame end fix, the new
 bench case, the soft blockage and the global-route layer settings of run

@@ -48,28 +48,35 @@ the write of the blanking start's own cycle, so when a line's last word and
 the blanking start reached it together, a discard after an output frame
 cut by the lock kept the old frame's last word, and the next frame showed
 it first and lost its own last eight pixels. **Releases 1.1 to 1.4 carry
-this fault.** The layout of the mended RTL, run l19 (`runs/closure.rst`,
-section Run l19), is not finished and has no sign-off. Its global routing
-overflowed twice (58 and 63 times) and routed clean once a soft blockage
-covered the channel above the packet memory (commit b29baa9) and met1 and
-met2 kept back less of their capacity (commit 7811cc8, design review row
-L28). Its detailed routing then stalled at one crowded corner against the
-west edge of the register block's region, where the APB read multiplexer
-sits: 269 markers after the first passes, 238 of them there, and after
-the antenna repair put 440 diodes into that corner, 689 at the end (620
-there), after 11,865 s of detailed routing against l18's 3,256 s. Its
-first ECO round (281 cells added or resized, 455 nets rerouted) was in its
-detailed route, at 528 markers, when its make was stopped. These figures
-are run l19's at commit 7811cc8 (row `mended_layout` in `signoff/pending`);
-its routed layout before the ECO rounds is drawn in
-`doc/images/layout_l19_route.png` (from a GDS streamed from its finish
-database by `flow/gds.py`, drawn by `scripts/layout_picture.py`), and
-`doc/reports/route_l19.txt` holds its route summary and the markers per
-100 um square. Two placement trials (cell padding ahead
-of global placement, a lower target density) did not clear the corner. So
-release 1.4 stays the signed-off layout, without the mend, and the figures
-below are release 1.4's. No ECO or metal-change script belongs to one
-layout: the ECO rounds are stages of the flow and run on every layout.
+this fault.** No layout of the mended RTL is signed off (row
+`mended_layout` in `signoff/pending`; `runs/closure.rst`, sections Run l19
+to Sign-off of run l20):
+
+- Run l19 (commit 7811cc8) stalled in detailed routing at 689 markers, 620
+  of them at one crowded corner against the west edge of the register
+  block's region, where the APB read multiplexer sits (design review row
+  L28); its routed layout before the ECO rounds is
+  `doc/images/layout_l19_route.png`, with `doc/reports/route_l19.txt`.
+- Trials pl1 to pl3 placed the same netlist three ways and routed each
+  globally; pl3, a second global placement pass without the regions
+  (commit cf26cd4, row L29), cleared the corner on 3.94 m of wire.
+- Run l20 (pl3's placement; scan stage and later at commit 8d521b5, whose
+  scan repair keeps to the don't-use list, row L30) finished: 15 markers
+  after detailed routing in 2,497 s, none after the ECO rounds. Its sign-off
+  run failed `electrical` on lane 0's clock mux, which drives the lane's
+  tree 1.5 mm away (2.02 ns of slew and 255.4 fF at ss against 1.495 ns and
+  186.8 fF), and `record`; setup (+0.188 ns), hold (+0.034 ns), DRC, LVS,
+  antennas, routing and the other checks passed. The own clock report
+  failed on five insertion delays and the chain rules on the chain ends.
+  Commit 1a92002 sizes up clock-net drivers in the closing round (row L31);
+  the round ran again on l20 (mux2_4) and its sign-off run was cut off
+  with the machine, so it has no figure.
+
+`doc/images/floorplan_l20.png` is pl3's placement and
+`doc/images/layout_l20.png` run l20's layout after that last closing
+round. Release 1.4 stays the signed-off layout, without the mend, and the
+figures below are release 1.4's. No ECO or metal-change script belongs to
+one layout: the ECO rounds are stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
 the sign-off run at commit 81cb3d7 (`runs/signoff.csv`). The `signoff`
@@ -161,8 +168,9 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
 - Open on `main`: a layout of the RTL with row S17's mend (row
-  `mended_layout`). Run l19's detailed routing stalled (above), so neither
-  sign-off nor the own checks ran on it.
+  `mended_layout`). Run l19's detailed routing stalled, and run l20's
+  sign-off failed on lane 0's clock mux and has no figure after its mend
+  (above).
 
 | open item | figure, release 1.4 (run l18, recorded at 81cb3d7) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
@@ -172,16 +180,15 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 | lane insertion | `rclk1` 3.090 ns and `rclk3` 3.023 ns against 3.0; release 1.3: 2.545 to 2.979 ns | `clock_report` | none | not traced |
 | `test_clk` spread in shift | 0.512 ns against 0.4 (0.508 before the clock closing); release 1.3: 0.201 ns | `clock_report` | the shift balance of the second ECO round | not traced |
 
-Continuous integration passes (run c37, commit 71866c7, with the mend, the
-new bench case, the soft blockage and the new layer settings, in a clean
-clone with an empty home at low priority beside run l19, 2,021 s in all;
-run c35 at 8d4c1d7, the flow of release 1.4, passed in 1,305 s). Commit
-ea0878a moved the margin repair that the patch and closing rounds each
-held into one procedure of `flow/electrical.tcl`, tried once on l18's
-final layout (the closing round's session, up to its detailed route) and
-not through a run of the flow; commits after 71866c7 change records,
-documents and one RTL comment (8898dad, whose synthesis wrote the same
-netlist as run l19's).
+Continuous integration passed at commit 8d521b5 (run c38, in a clean
+clone with an empty home at low priority beside run l20, 2,634 s in all;
+its clone lay outside the project's folder, so the lock check had nothing
+to compare) and at 71866c7 (run c37, 2,021 s), and at 8d4c1d7, the flow of
+release 1.4 (run c35, 1,305 s). Of the commits after 71866c7, three change
+the flow: cf26cd4 (the second global placement pass), 8d521b5 (the scan
+stage's don't-use list) and 1a92002 (the closing round's sizing of clock-net
+drivers, a stage that continuous integration does not run). No
+continuous-integration run covers 1a92002.
 
 Each figure names its run (records in `runs/`) and the commit it ran on.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
