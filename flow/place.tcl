@@ -30,8 +30,12 @@ switch $place_mode {
 # lane's logic and the port buffers onto the region edges, where global routing overflowed.
 # They steer global placement only, and are removed before repair and legalization.
 set block [ord::get_db_block]
+set held {}
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+      lappend held $inst
+    }
     $group removeInst $inst
   }
   odb::dbGroup_destroy $group
@@ -39,6 +43,10 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+puts "place: [llength $held] registers of the regions held where they are in the second pass"
 
 # a second pass without the regions
 # Global placement holds a group's cells inside its region's box. In run l19 the register
@@ -49,6 +57,10 @@ if {$place_mode eq "timing"} {
   global_placement -skip_initial_place -density $density -overflow 0.07 -timing_driven -routability_driven
 } else {
   global_placement -skip_initial_place -density $density -overflow 0.07
+}
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # a tie cell beside each load
