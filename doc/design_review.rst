@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L31 are faults of the layout, the flow and the own checks
-that the runs from f1 to l20 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L33 are faults of the layout, the flow and the own checks
+that the runs from f1 to l21 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -343,4 +343,14 @@ specification and of Ports and Registers.
      - Run l20's first sign-off run failed its electrical check on one clock net: lane 0's clock mux (``u_clocks.u_mux_rclk0.u_cell``, mux2_2) beside the lane's clock pin drove the tree's root buffer ``rclk0_registers`` 1.5 mm away, where the second placement pass of row L29 had drawn lane 0's registers: 2.02 ns of slew and 255.4 fF at ss against 1.495 ns and 186.8 fF, in both modes. The ECO rounds' electrical repair leaves clock nets to the tree.
      - high
      - The closing round, ahead of its clock-pin slew repair, sizes up each driver of a clock net with a pin over a slew or capacitance limit on its session's parasitics, without margins, one step a round for up to three rounds: a clock mux up to mux2_8, a clock buffer up to clkbuf_16 (``flow/clock_close.tcl``).
-     - Run l20's closing round again at 1a92002: three pins over, the mux sized to mux2_4, none over in the session; its sign-off run was cut off with the machine
+     - Run l20's closing round again at 1a92002: three pins over, the mux sized to mux2_4, none over in the session; its sign-off run was cut off with the machine. Run l21 (the same layout): lane 0's clock mux passes the electrical check, and ``rclk0`` insertion fell from 4.592 to 3.726 ns at ss; the ``test_clk`` spread in shift rose from 0.288 to 1.039 ns, since ``test_clk`` passes the same mux (row L32)
+   * - L32
+     - The second placement pass of row L29 holds no unit's registers, and it drew lane 0's registers 1.2 mm east of the lane's clock pin, the ``lclk`` registers nearest the scan pins further from them and the lanes' ``aclk`` registers west (runs l20 and l21): insertion at ss on ``rclk0`` 4.592 ns (3.726 once its mux was sized) against 3.0 and 2.544 ns in release 1.4, chains ending 1,173 to 1,709 um from ``test_so`` against 1,100 um, and a ``test_clk`` spread in shift of 1.039 ns against 0.4.
+     - high
+     - The registers that the regions held (4,169: the lanes', and the register block's with the lanes' ``aclk`` registers) are fixed where the first pass put them during the second pass and free again for legalization and repair, so that the pass spreads the logic between them (``flow/place.tcl``). Holding the lane regions through the pass (trials pl4 and pl5) pressed each lane's logic into its box and cost 500 to 1,700 cells of repair.
+     - Trial pl6 (commit 3af4f4f): lanes' register means 533 to 3,371 um (pins 398 to 3,398 um), chain ends 687 to 893 um, latest taps 2.57 to 3.82 ns on estimated wires, no pile at the read multiplexer's corner, global route 5.07 m without overflow, 42,068 cells; run l22 not finished
+   * - L33
+     - Run l21's sign-off run failed its electrical check on two SRAM address pins at ss in both modes, ``u_line_buffer.g_slice[3].u_sram.u_macro/addr0[7]`` at 0.1028 ns and ``g_slice[4]``'s ``addr0[8]`` at 0.1002 ns against the SDC's 0.1 ns slew limit on macro pins. The closing round's margin repair found two pins over within its margins in its second pass and acted on no driver of them, and the round ended with two pins over a slew or capacitance limit on its parasitics.
+     - medium
+     - Not mended; why the margin repair left their drivers alone was not traced.
+     - Run l21, sign-off at 1a92002

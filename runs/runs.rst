@@ -118,6 +118,12 @@ l20      8d521b5   ECO (closing)    n/r       n/r      n/r    0         0      n
 l20s1    8d521b5   sign-off (GDS)   +0.188    0.00     0.034  0         0      567,967     41,974  n/r      Sign-off of run l20
 l20c2    1a92002   ECO (closing)    +0.186    n/r      0.036  0         0      n/r         41,974  680 s    Sign-off of run l20
 l20s2    1a92002   sign-off (GDS)   n/r       n/r      n/r    0         n/r    n/r         41,974  cut off  Sign-off of run l20
+l21      1a92002   ECO (closing)    +0.186    0.00     0.036  0         0      n/r         41,974  15,737 s Run l21
+l21s     1a92002   sign-off (GDS)   +0.188    0.00     0.036  0         0      567,971     41,974  4,010 s  Sign-off of run l21
+pl4      1a92002   global route     +0.060    0.00     0.100  0         n/a    2,480,891   42,496  n/r      Trials pl4 to pl6
+pl5      1a92002   global route     +0.095    0.00     0.101  0         n/a    2,490,744   43,717  n/r      Trials pl4 to pl6
+pl6      3af4f4f   global route     +0.038    0.00     0.100  0         n/a    2,475,004   42,068  n/r      Trials pl4 to pl6
+c39      1a92002   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     4,107 s  (continuous integration)
 c38      8d521b5   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,634 s  (continuous integration)
 c37      71866c7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,021 s  (continuous integration)
 c36      ea0878a   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,339 s  (continuous integration)
@@ -180,6 +186,15 @@ iterations on the placed database, without the clock tree.
 
 Continuous integration
 ----------------------
+
+Run c39 (commit 1a92002, the flow of run l21), in a clean clone inside
+the project's folder with an empty home at low priority beside run l21 and
+trials pl4 to pl6, passed in 4,107 s: synthesis 63 s, floorplan 27 s,
+power grid 19 s, plain placement 657 s, the early sign-off check 335 s,
+the floorplan check 12 s and the own tests 205 s (35 of 35), with the
+sign-off checks at 4,107 s beside the flow; the lock check passed. The
+bench note read "the runs took 76 s in all; over 40 s makes gatesim and
+mutants slow", on a machine that the layout runs kept busy.
 
 Run c38 (commit 8d521b5, with the second placement pass and the scan
 stage's don't-use list), in a clean clone with an empty home at low

@@ -50,33 +50,36 @@ cut by the lock kept the old frame's last word, and the next frame showed
 it first and lost its own last eight pixels. **Releases 1.1 to 1.4 carry
 this fault.** No layout of the mended RTL is signed off (row
 `mended_layout` in `signoff/pending`; `runs/closure.rst`, sections Run l19
-to Sign-off of run l20):
+to Run l22):
 
-- Run l19 (commit 7811cc8) stalled in detailed routing at 689 markers, 620
-  of them at one crowded corner against the west edge of the register
-  block's region, where the APB read multiplexer sits (design review row
-  L28); its routed layout before the ECO rounds is
-  `doc/images/layout_l19_route.png`, with `doc/reports/route_l19.txt`.
-- Trials pl1 to pl3 placed the same netlist three ways and routed each
-  globally; pl3, a second global placement pass without the regions
-  (commit cf26cd4, row L29), cleared the corner on 3.94 m of wire.
-- Run l20 (pl3's placement; scan stage and later at commit 8d521b5, whose
-  scan repair keeps to the don't-use list, row L30) finished: 15 markers
-  after detailed routing in 2,497 s, none after the ECO rounds. Its sign-off
-  run failed `electrical` on lane 0's clock mux, which drives the lane's
-  tree 1.5 mm away (2.02 ns of slew and 255.4 fF at ss against 1.495 ns and
-  186.8 fF), and `record`; setup (+0.188 ns), hold (+0.034 ns), DRC, LVS,
-  antennas, routing and the other checks passed. The own clock report
-  failed on five insertion delays and the chain rules on the chain ends.
-  Commit 1a92002 sizes up clock-net drivers in the closing round (row L31);
-  the round ran again on l20 (mux2_4) and its sign-off run was cut off
-  with the machine, so it has no figure.
+- Run l21 (the flow of commit 1a92002 from an empty build folder, the
+  same layout as run l20) is finished, and its sign-off run fails
+  `electrical` on two SRAM address pins at ss, 0.1028 and 0.1002 ns of
+  slew against the SDC's 0.1 ns on macro pins, left over by the closing
+  round; every other check passes: setup (+0.188 ns at ss), hold (+0.036 ns at ff), DRC, LVS, routing,
+  antennas, clocks and the other checks pass. Its own checks fail the
+  chain rules and six items of the clock report (below): its placement
+  draws lane 0's registers 1.2 mm from their clock pin.
+- Run l20 (commit 8d521b5) was the first finished layout of the mended
+  RTL; its sign-off failed on lane 0's clock mux (2.02 ns of slew), which
+  commit 1a92002 sizes up in the closing round (row L31).
+- Run l19 (commit 7811cc8) stalled in detailed routing at the register
+  block's corner (689 markers), which the second global placement pass of
+  commit cf26cd4 (trials pl1 to pl3, row L29) cleared.
+- Trial pl6 holds the regions' registers where the first pass put them
+  during the second pass (commit 3af4f4f, row L32): lanes at their pins,
+  the chain rules met and the latest taps 2.57 to 3.82 ns on estimated
+  wires, at 5.07 m of global wire and 42,068 cells. Its layout, run l22,
+  routed with 3 markers and 6 antenna nets and was in its first ECO
+  round when this status was written; it has no sign-off.
 
-`doc/images/floorplan_l20.png` is pl3's placement and
-`doc/images/layout_l20.png` run l20's layout after that last closing
-round. Release 1.4 stays the signed-off layout, without the mend, and the
-figures below are release 1.4's. No ECO or metal-change script belongs to
-one layout: the ECO rounds are stages of the flow and run on every layout.
+`doc/images/floorplan_l20.png` is the placement of runs l20 and l21 and
+`doc/images/layout_l20.png` their routed layout, drawn from the GDS by
+`scripts/layout_picture.py`; `doc/reports/worst_paths_l21.txt` holds run
+l21's worst paths. Release 1.4 stays the last layout with SIGNOFF PASS, without the
+mend, and the figures below are release 1.4's unless they name run l21.
+No ECO or metal-change script belongs to one layout: the ECO rounds are
+stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
 the sign-off run at commit 81cb3d7 (`runs/signoff.csv`). The `signoff`
@@ -167,10 +170,15 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   `lclk`, `aclk`, `rclk1` and `rclk3`, `lclk` skew and the `test_clk`
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
-- Open on `main`: a layout of the RTL with row S17's mend (row
-  `mended_layout`). Run l19's detailed routing stalled, and run l20's
-  sign-off failed on lane 0's clock mux and has no figure after its mend
-  (above).
+- Open on `main`: a signed-off layout of the RTL with row S17's mend
+  (row `mended_layout`). Run l21 fails sign-off on two SRAM pin slews and
+  the own checks on the chain rules and six clock report items (run l21,
+  commit 1a92002):
+  insertion `rclk0` 3.726, `rclk1` 3.294 and `rclk3` 3.041 ns against
+  3.0, `lclk` 3.775 and `aclk` 3.796 ns against 3.5, the `test_clk`
+  spread in shift 1.039 ns against 0.4, and chains ending 1,173 to 1,709
+  um from `test_so` against 1,100; it passes the `lclk` skew (0.657 ns)
+  that release 1.4 misses.
 
 | open item | figure, release 1.4 (run l18, recorded at 81cb3d7) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
@@ -180,17 +188,20 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 | lane insertion | `rclk1` 3.090 ns and `rclk3` 3.023 ns against 3.0; release 1.3: 2.545 to 2.979 ns | `clock_report` | none | not traced |
 | `test_clk` spread in shift | 0.512 ns against 0.4 (0.508 before the clock closing); release 1.3: 0.201 ns | `clock_report` | the shift balance of the second ECO round | not traced |
 
-Continuous integration passed at commit 8d521b5 (run c38, in a clean
-clone with an empty home at low priority beside run l20, 2,634 s in all;
-its clone lay outside the project's folder, so the lock check had nothing
-to compare) and at 71866c7 (run c37, 2,021 s), and at 8d4c1d7, the flow of
-release 1.4 (run c35, 1,305 s). Of the commits after 71866c7, three change
-the flow: cf26cd4 (the second global placement pass), 8d521b5 (the scan
-stage's don't-use list) and 1a92002 (the closing round's sizing of clock-net
-drivers, a stage that continuous integration does not run). No
-continuous-integration run covers 1a92002.
+Continuous integration passed at commit 1a92002 (run c39, in a clean
+clone inside the project's folder with an empty home at low priority
+beside run l21, 4,107 s in all, the lock check passing), at 8d521b5 (run
+c38, 2,634 s) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305 s).
+Of the commits after 71866c7, four change the flow: cf26cd4 (the second
+global placement pass), 8d521b5 (the scan stage's don't-use list),
+1a92002 (the closing round's sizing of clock-net drivers, a stage that
+continuous integration does not run) and 3af4f4f (registers held in the
+second placement pass). No continuous-integration run covers 3af4f4f.
 
-Each figure names its run (records in `runs/`) and the commit it ran on.
+Each figure names its run (records in `runs/`) and the commit it ran on. The
+table gives release 1.4, the last layout with SIGNOFF PASS; run l21's figures, for the
+mended RTL, are in the bullets above and in `runs/closure.rst`, section
+Sign-off of run l21.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
 and are estimates.
 
