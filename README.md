@@ -82,7 +82,7 @@ No ECO or metal-change script belongs to one layout: the ECO rounds are
 stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
-the sign-off run at commit 81cb3d7 (`runs/signoff.csv`). The `signoff`
+the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l21's figures). The `signoff`
 command ends
 
     SIGNOFF PASS edp_rx: 29 passed; not applicable: frozen, rebuilt, levels,
