@@ -352,5 +352,5 @@ specification and of Ports and Registers.
    * - L33
      - Run l21's sign-off run failed its electrical check on two SRAM address pins at ss in both modes, ``u_line_buffer.g_slice[3].u_sram.u_macro/addr0[7]`` at 0.1028 ns and ``g_slice[4]``'s ``addr0[8]`` at 0.1002 ns against the SDC's 0.1 ns slew limit on macro pins. The closing round's margin repair found two pins over within its margins in its second pass and acted on no driver of them, and the round ended with two pins over a slew or capacitance limit on its parasitics.
      - medium
-     - Not mended; why the margin repair left their drivers alone was not traced.
-     - Run l21, sign-off at 1a92002
+     - The margin repair of the patch and closing rounds handed its pins to the driver sizing alone, which leaves SRAM inputs to the SRAM pin repair, and that repair did not run in those rounds; the margins lowered the cells' 1.5 ns limit but not the SRAM views' 0.1 ns. The margin repair now lists every SRAM address and write-mask pin whose worst slew is over 90% of 0.1 ns and gives it to the SRAM pin repair first, in up to two passes; that repair sizes a single-load buffer up to buf_6, a buf_6 within 20 um up one more step, and puts a buf_6 beside the pin for any other driver (``flow/electrical.tcl``).
+     - Run l21, sign-off at 1a92002 (the fault); the placed database of run l23 on estimated wires: 123 pins over 90% before, none after two passes, no connectivity fault

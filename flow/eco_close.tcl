@@ -18,6 +18,7 @@ source flow/electrical.tcl
 source flow/clock_close.tcl
 # buffers of this round take names that the earlier rounds' repairs have not used
 set electrical_drive_count 200000
+set electrical_sram_base 200000
 rename repair_design stock_repair_design
 proc repair_design {args} {
   puts "eco close: no design repair in this round"

@@ -7,12 +7,14 @@
 # of the second round's layout and repairs only the pins over a limit within the
 # electrical repair's margins (flow/electrical.tcl): their drivers are sized up, or
 # buffered at their largest, and their nets rerouted. Neither the design repair nor the
-# timing repair runs, and SRAM input pins and clock nets are only counted. Where no pin
-# is over, nothing is rerouted and the layout is written again as it came.
+# timing repair runs. SRAM address and write-mask pins over 90% of their limit get a
+# buffer beside them (repair_sram_pins), and clock nets are only counted. Where no pin is
+# over, nothing is rerouted and the layout is written again as it came.
 # eco.tcl is wrapped and not edited, so that the earlier rounds keep their inputs.
 source flow/electrical.tcl
 # buffers of this round take names that the second round's repair has not used
 set electrical_drive_count 100000
+set electrical_sram_base 100000
 rename repair_design stock_repair_design
 proc repair_design {args} {
   puts "eco patch: no design repair in this round"

@@ -130,6 +130,21 @@ proc beside_sram {pin} {
   return [list [um $px] [um $py]]
 }
 
+# the Manhattan distance between two pins in um
+proc pin_distance {from to} {
+  set a [[sta::sta_to_db_pin $from] getBBox]
+  set b [[sta::sta_to_db_pin $to] getBBox]
+  set dx [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2}]
+  set dy [expr {abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+  return [um [expr {$dx + $dy}]]
+}
+
+# An SRAM pin fed by a single-load buffer of the electrical kind further away than this
+# gets another one beside it.
+set electrical_sram_near 20.0
+# the first number of the buffers' names, which a later round sets past the earlier ones'
+set electrical_sram_base 0
+
 proc repair_sram_pins {pins} {
   set swapped 0
   set inserted 0
@@ -148,14 +163,26 @@ proc repair_sram_pins {pins} {
       if {[get_property $cell ref_name] ne $::electrical_buffer} {
         replace_cell $cell $::electrical_buffer
         incr swapped
+        continue
       }
-      continue
+      # a buffer of that kind already: a near one is sized up, a far one gets another
+      # beside the pin
+      if {[pin_distance $driver $pin] <= $::electrical_sram_near} {
+        set larger [larger_cell $cell]
+        puts "electrical: [get_full_name $pin] is fed by [get_full_name $cell], a $::electrical_buffer\
+          [format %.1f [pin_distance $driver $pin]] um away, sized up to '$larger'"
+        if {$larger ne ""} {
+          replace_cell $cell $larger
+          incr swapped
+        }
+        continue
+      }
     }
     insert_buffer -net [get_full_name $net] -load_pins [get_full_name $pin] \
       -buffer_cell $::electrical_buffer -location [beside_sram $pin] \
-      -buffer_name electrical_sram_[incr inserted]
+      -buffer_name electrical_sram_[expr {$::electrical_sram_base + [incr inserted]}]
   }
-  puts "electrical: SRAM pins, $swapped drivers swapped for $::electrical_buffer, $inserted buffers inserted"
+  puts "electrical: SRAM pins, $swapped drivers swapped for $::electrical_buffer or larger, $inserted buffers inserted"
 }
 
 # the next larger cell of the same function that repair may use
@@ -320,6 +347,53 @@ proc sram_reads_near_limit {fraction} {
   return $pins
 }
 
+# SRAM address and write-mask pins within the margin of their 0.1 ns slew limit at any corner
+# The timer holds these pins to the limit of the run-time SRAM views, which the margins
+# above do not lower. Run l21's closing round left two of them just under it on its own
+# parasitics, at 0.1028 and 0.1002 ns in sign-off, since upsize_drivers leaves SRAM inputs
+# to repair_sram_pins and the round did not call it. So the margin repair lists every such
+# pin whose worst slew is over 90% of the limit and hands it to repair_sram_pins.
+set electrical_sram_slew_limit 0.1
+
+proc sram_slew_limited_inputs {} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
+    if {[regexp {/(addr0|addr1|wmask0)\[\d+\]$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_worst_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {![string is double -strict $slew]} {
+      error "electrical: cannot read $property of [get_full_name $pin]: '$slew'"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc sram_inputs_near_limit {fraction} {
+  set pins {}
+  set inputs [sram_slew_limited_inputs]
+  if {[llength $inputs] == 0} {
+    error "electrical: no SRAM address or write-mask pins found"
+  }
+  foreach pin $inputs {
+    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+      continue
+    }
+    if {[pin_worst_slew $pin] > $fraction * $::electrical_sram_slew_limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 proc electrical_margins {margin sram_active} {
   set_max_transition [expr {$::electrical_slew_limit * (1.0 - $margin)}] [current_design]
   set ::electrical_sram_active $sram_active
@@ -347,12 +421,23 @@ proc electrical_repair {} {
   }
 }
 
-# the pins over a limit within the margins, their drivers sized up or buffered at their
-# largest in up to three passes, with the limits set back after; the patch and closing
+# SRAM address and write-mask pins over 90% of their limit, in up to two passes of
+# repair_sram_pins, then the pins over a limit within the margins, their drivers sized up
+# or buffered at their largest in up to three passes, with the limits set back after; the
+# patch and closing
 # rounds of the ECO run this alone, LABEL heading their lines
 proc margin_repair {label} {
   puts "$label: pins over a limit before the margins, [llength [electrical_violators]]"
   electrical_margins $::electrical_margin 1
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set sram_pins [sram_inputs_near_limit [expr {1.0 - $::electrical_margin}]]
+    puts "$label: SRAM pass $pass, [llength $sram_pins] address or write-mask pins over\
+      [expr {1.0 - $::electrical_margin}] of their slew limit"
+    if {[llength $sram_pins] == 0} {
+      break
+    }
+    repair_sram_pins $sram_pins
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set pins [without_clock_pins [electrical_violators]]
     puts "$label: pass $pass, [llength $pins] pins over a limit within the margins"
