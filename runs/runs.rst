@@ -123,6 +123,7 @@ l21s     1a92002   sign-off (GDS)   +0.188    0.00     0.036  0         0      5
 pl4      1a92002   global route     +0.060    0.00     0.100  0         n/a    2,480,891   42,496  n/r      Trials pl4 to pl6
 pl5      1a92002   global route     +0.095    0.00     0.101  0         n/a    2,490,744   43,717  n/r      Trials pl4 to pl6
 pl6      3af4f4f   global route     +0.038    0.00     0.100  0         n/a    2,475,004   42,068  n/r      Trials pl4 to pl6
+l22      3af4f4f   ECO (first)      +0.029    n/r      n/r    0         3      2,475,004   42,068  stopped  Run l22
 c39      1a92002   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     4,107 s  (continuous integration)
 c38      8d521b5   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,634 s  (continuous integration)
 c37      71866c7   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,021 s  (continuous integration)
