@@ -5,7 +5,7 @@ HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= python3
 export ROUTE_FROM ROUTE_THREADS HANDOFF_DIR ECO_REPAIR
 
-.PHONY: route-global route route-repair finish extract eco-first eco eco-close gds layout-picture
+.PHONY: route-global route route-repair finish extract eco-first eco eco-close eco-final gds layout-picture
 
 # global routing and antenna repair, judged on its overflow before detailed routing starts
 route-global: $(ROUTE_FROM)
@@ -76,28 +76,46 @@ eco: eco-first
 	      VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done && \
 	    FLOW_DIR=$(ECO_PATCH) flow/sessions.sh $(ECO_PATCH)/eco_access_nets.txt -- $(OPENROAD) flow/eco_patch.tcl'
 
+# ROUND, INPUT, SCRIPT: a closing round in its folder ROUND on the extracted parasitics of the
+# layout INPUT, its func session and then its shift session
+close_round = export ROUTE_PASSES=$(ECO_ROUTE_PASSES) CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) && \
+  rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/finish.odb && \
+  for view in ss tt ff; do FLOW_DIR=$(1) VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(1)/extracted \
+    VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done && \
+  FLOW_DIR=$(1) flow/sessions.sh $(1)/eco_access_nets.txt -- $(OPENROAD) $(3) && \
+  FLOW_DIR=$(1) ECO_MODE=shift flow/sessions.sh $(1)/eco_shift_access_nets.txt -- $(OPENROAD) $(3)
+
 # The closing round (flow/eco_close.tcl) reads the patched layout with its own extracted
 # parasitics, repairs slew and capacitance as the patch round does, the clock-pin slew and
 # the spread of the registers that drive output ports (flow/clock_close.tcl), and setup and
-# hold with a setup margin in func, and hold in shift, and writes the final database, DEF and
-# netlists.
+# hold with a setup margin in func, and hold in shift.
 ECO_CLOSE = $(FLOW)/eco_close
 CLOSE_SETUP_MARGIN ?= 0.1
 
 eco-close: eco
-	@$(STAGE) eco-close $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_close.tcl flow/clock_close.tcl flow/eco_touched.tcl flow/electrical.tcl \
+	@$(STAGE) eco-close $(ECO_CLOSE)/final.odb flow/common.tcl flow/eco.tcl flow/eco_close.tcl flow/clock_close.tcl flow/eco_touched.tcl flow/electrical.tcl \
 	  flow/views.tcl flow/route_common.tcl flow/sessions.sh $(ECO_PATCH)/final.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc \
 	  $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	  CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) -- \
-	  bash -c 'export ROUTE_PASSES=$(ECO_ROUTE_PASSES) CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) && \
-	    rm -rf $(ECO_CLOSE) && mkdir -p $(ECO_CLOSE) && cp $(ECO_PATCH)/final.odb $(ECO_CLOSE)/finish.odb && \
-	    for view in ss tt ff; do FLOW_DIR=$(ECO_CLOSE) VIEWS_FROM=finish VIEWS_LIBERTY=0 HANDOFF_DIR=$(ECO_CLOSE)/extracted \
-	      VIEW=$$view $(OPENROAD) flow/views.tcl || exit 1; done && \
-	    FLOW_DIR=$(ECO_CLOSE) flow/sessions.sh $(ECO_CLOSE)/eco_access_nets.txt -- $(OPENROAD) flow/eco_close.tcl && \
-	    FLOW_DIR=$(ECO_CLOSE) ECO_MODE=shift flow/sessions.sh $(ECO_CLOSE)/eco_shift_access_nets.txt -- $(OPENROAD) flow/eco_close.tcl && \
-	    cp $(ECO_CLOSE)/final.odb $(ECO_CLOSE)/final.def $(ECO_CLOSE)/final.v $(ECO_CLOSE)/final_pg.v $(FLOW)/'
+	  bash -c '$(call close_round,$(ECO_CLOSE),$(ECO_PATCH)/final.odb,flow/eco_close.tcl)'
 
-gds: eco-close
+# The final round (flow/eco_final.tcl) reads the closing round's layout with its own
+# extracted parasitics, buffers the slow drivers at their largest size on the paths under
+# the setup margin and repairs setup and hold again in func, and hold in shift, and writes
+# the final database, DEF and netlists.
+ECO_FINAL = $(FLOW)/eco_final
+FINAL_SLOW_SLEW ?= 0.9
+
+eco-final: eco-close
+	@$(STAGE) eco-final $(FLOW)/final.odb flow/common.tcl flow/eco.tcl flow/eco_final.tcl flow/eco_touched.tcl flow/electrical.tcl \
+	  flow/views.tcl flow/route_common.tcl flow/sessions.sh $(ECO_CLOSE)/final.odb.hash $(SDC) constraints/func.sdc constraints/shift.sdc \
+	  $(VIEWS) ROUTE_FROM=$(ROUTE_FROM) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	  CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) FINAL_SLOW_SLEW=$(FINAL_SLOW_SLEW) -- \
+	  bash -c 'export FINAL_SLOW_SLEW=$(FINAL_SLOW_SLEW) && \
+	    $(call close_round,$(ECO_FINAL),$(ECO_CLOSE)/final.odb,flow/eco_final.tcl) && \
+	    cp $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final_pg.v $(FLOW)/'
+
+gds: eco-final
 	@$(STAGE) gds $(FLOW)/final.gds flow/gds.py $(FLOW)/final.odb.hash $(VIEWS) -- \
 	  $(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $(FLOW)/final.gds
 
