@@ -214,6 +214,13 @@ foreach chain [lsort -integer [dict keys $segments]] {
     incr index
     if {$index == $segment_count} {
       set order [end_beside $order [port_point $out_port]]
+    } elseif {[is_synchronizer [[lindex $order end] getInst]]} {
+      # The lockup latch after a segment takes the last flop's Q on its D, a load that the
+      # func mode's scan enable does not switch off, so a synchronizer's first stage there
+      # feeds more than its second stage. Run l23's placement ended chain 7's pclk segment on
+      # u_clocks.u_pix_hs_p_rst.release_chain[0]_reg, and sign-off's crossings check failed.
+      # The ordinary flop nearest that one, among the segment's last 64, ends it instead.
+      set order [end_beside $order [centre [lindex $order end]]]
     }
 
     # lockup latch on the launching tree, beside the last flop before the boundary
