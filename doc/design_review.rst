@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L33 are faults of the layout, the flow and the own checks
-that the runs from f1 to l21 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L35 are faults of the layout, the flow and the own checks
+that the runs from f1 to l23 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -348,9 +348,19 @@ specification and of Ports and Registers.
      - The second placement pass of row L29 holds no unit's registers, and it drew lane 0's registers 1.2 mm east of the lane's clock pin, the ``lclk`` registers nearest the scan pins further from them and the lanes' ``aclk`` registers west (runs l20 and l21): insertion at ss on ``rclk0`` 4.592 ns (3.726 once its mux was sized) against 3.0 and 2.544 ns in release 1.4, chains ending 1,173 to 1,709 um from ``test_so`` against 1,100 um, and a ``test_clk`` spread in shift of 1.039 ns against 0.4.
      - high
      - The registers that the regions held (4,169: the lanes', and the register block's with the lanes' ``aclk`` registers) are fixed where the first pass put them during the second pass and free again for legalization and repair, so that the pass spreads the logic between them (``flow/place.tcl``). Holding the lane regions through the pass (trials pl4 and pl5) pressed each lane's logic into its box and cost 500 to 1,700 cells of repair.
-     - Trial pl6 (commit 3af4f4f): lanes' register means 533 to 3,371 um (pins 398 to 3,398 um), chain ends 687 to 893 um, latest taps 2.57 to 3.82 ns on estimated wires, no pile at the read multiplexer's corner, global route 5.07 m without overflow, 42,068 cells; run l22 not finished
+     - Trial pl6 (commit 3af4f4f): lanes' register means 533 to 3,371 um (pins 398 to 3,398 um), chain ends 687 to 893 um, latest taps 2.57 to 3.82 ns on estimated wires, no pile at the read multiplexer's corner, global route 5.07 m without overflow, 42,068 cells; run l23 (the same placement, extracted): lane insertion at ss 2.595 to 3.007 ns, chain ends 687 to 893 um, ``test_clk`` spread in shift 0.639 ns
    * - L33
      - Run l21's sign-off run failed its electrical check on two SRAM address pins at ss in both modes, ``u_line_buffer.g_slice[3].u_sram.u_macro/addr0[7]`` at 0.1028 ns and ``g_slice[4]``'s ``addr0[8]`` at 0.1002 ns against the SDC's 0.1 ns slew limit on macro pins. The closing round's margin repair found two pins over within its margins in its second pass and acted on no driver of them, and the round ended with two pins over a slew or capacitance limit on its parasitics.
      - medium
      - The margin repair of the patch and closing rounds handed its pins to the driver sizing alone, which leaves SRAM inputs to the SRAM pin repair, and that repair did not run in those rounds; the margins lowered the cells' 1.5 ns limit but not the SRAM views' 0.1 ns. The margin repair now lists every SRAM address and write-mask pin whose worst slew is over 90% of 0.1 ns and gives it to the SRAM pin repair first, in up to two passes; that repair sizes a single-load buffer up to buf_6, a buf_6 within 20 um up one more step, and puts a buf_6 beside the pin for any other driver (``flow/electrical.tcl``).
-     - Run l21, sign-off at 1a92002 (the fault); the placed database of run l23 on estimated wires: 123 pins over 90% before, none after two passes, no connectivity fault
+     - Run l21, sign-off at 1a92002 (the fault); the placed database of run l23 on estimated wires: 123 pins over 90% before, none after two passes, no connectivity fault; run l23 (patch round: six pins buffered): sign-off's electrical check passes
+   * - L34
+     - Run l23's closing round took setup at ss from -0.262 to +0.007 ns on its session's parasitics, and its layout read -0.17 ns on the flow's own extraction and -0.212 ns in sign-off on ``apb_paddr[9]`` to ``u_regs.apb_prdata[12]_reg/D``, through an a222oi_1 (no larger size in the kit) at 1.05 ns of slew into four repeaters of a long wire. The round times the nets it changes on estimates from their placement.
+     - high
+     - A final ECO round after the closing round extracts the closing round's layout at three corners and, in func, puts a buf_4 beside each driver over 0.9 ns of slew without a larger size on a path under the 0.1 ns setup margin, then repairs timing with the margin, and hold in shift (``flow/eco_final.tcl``, stage ``eco-final``).
+     - Run l23f (run l23's layout, final round at f9ad7d0): one driver buffered, setup +0.172 ns on the round's parasitics; sign-off's slack, electrical and clocks checks alone on its layout pass, setup +0.149 ns at ss
+   * - L35
+     - Run l23's sign-off run failed ``crossings``: the scan stage ended chain 7's ``pclk`` segment on ``u_clocks.u_pix_hs_p_rst.release_chain[0]_reg``, a reset synchronizer's first stage, and the lockup latch after it took its Q, a load that func's scan enable does not switch off, beside the second stage. The stage kept synchronizers off a chain's last flop only.
+     - high
+     - A segment that a lockup latch follows ends on the ordinary flop nearest its last one among its last 64 (``flow/scan.tcl``).
+     - Run l24 (scan stage at 323b587 on l23's placement): chain 7's lockup latch beside ``u_hs_pixel_status.req_reg``, a crossing's source

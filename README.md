@@ -50,39 +50,39 @@ cut by the lock kept the old frame's last word, and the next frame showed
 it first and lost its own last eight pixels. **Releases 1.1 to 1.4 carry
 this fault.** No layout of the mended RTL is signed off (row
 `mended_layout` in `signoff/pending`; `runs/closure.rst`, sections Run l19
-to Run l22):
+to Final ECO round on run l23):
 
-- Run l21 (the flow of commit 1a92002 from an empty build folder, the
-  same layout as run l20) is finished, and its sign-off run fails
-  `electrical` on two SRAM address pins at ss, 0.1028 and 0.1002 ns of
-  slew against the SDC's 0.1 ns on macro pins, left over by the closing
-  round; every other check passes: setup (+0.188 ns at ss), hold (+0.036 ns at ff), DRC, LVS, routing,
-  antennas, clocks and the other checks pass. Its own checks fail the
-  chain rules and six items of the clock report (below): its placement
-  draws lane 0's registers 1.2 mm from their clock pin.
-- Run l20 (commit 8d521b5) was the first finished layout of the mended
-  RTL; its sign-off failed on lane 0's clock mux (2.02 ns of slew), which
-  commit 1a92002 sizes up in the closing round (row L31).
-- Run l19 (commit 7811cc8) stalled in detailed routing at the register
-  block's corner (689 markers), which the second global placement pass of
-  commit cf26cd4 (trials pl1 to pl3, row L29) cleared.
-- Trial pl6 holds the regions' registers where the first pass put them
-  during the second pass (commit 3af4f4f, row L32): lanes at their pins,
-  the chain rules met and the latest taps 2.57 to 3.82 ns on estimated
-  wires, at 5.07 m of global wire and 42,068 cells. Its layout, run l22,
-  routed with 3 markers and 6 antenna nets and was in its first ECO
-  round when this status was written; it has no sign-off.
+- Run l23 (commit 8378738, with the placement of commit 3af4f4f) is the
+  last finished layout. Its sign-off run fails `slack` (setup -0.212 ns
+  at ss on one APB read path, row L34) and `crossings` (chain 7's lockup
+  latch after a reset synchronizer's first stage, row L35); every other
+  check passes, `electrical` among them, since the ECO rounds now buffer
+  SRAM address pins near their limit (commit 8378738, row L33). Its own
+  checks pass the chain rules (chains end 687 to 893 um from `test_so`),
+  the Gray bus report, the scan and reset simulations and the hand-off
+  checks, and fail three clock report items: `lclk` insertion 4.111 ns,
+  `rclk2` insertion 3.007 ns against 3.0 (release 1.4 met it) and the
+  `test_clk` spread in shift 0.639 ns (release 1.4: 0.512). It places
+  42,068 cells against release 1.4's 41,770.
+- Commit f9ad7d0 adds a final ECO round (`make eco-final`, row L34), which
+  took run l23's setup to +0.149 ns in sign-off's slack check, run alone
+  on that layout (run l23f); commit 323b587 mends the scan stage (row L35). Run l24, the flow
+  of 323b587 from l23's placement, was routing when this status was
+  written.
+- Run l21 (commit 1a92002) failed `electrical` on two SRAM address pins
+  and the chain rules; run l22 (3af4f4f) was stopped in its first ECO
+  round with its machine.
 
-`doc/images/floorplan_l20.png` is the placement of runs l20 and l21 and
-`doc/images/layout_l20.png` their routed layout, drawn from the GDS by
-`scripts/layout_picture.py`; `doc/reports/worst_paths_l21.txt` holds run
-l21's worst paths. Release 1.4 stays the last layout with SIGNOFF PASS, without the
-mend, and the figures below are release 1.4's unless they name run l21.
-No ECO or metal-change script belongs to one layout: the ECO rounds are
-stages of the flow and run on every layout.
+`doc/images/layout_l23.png` is run l23's routed layout, drawn from the GDS
+by `scripts/layout_picture.py`, and `doc/reports/worst_paths_l23.txt` holds
+its worst paths; `runs/signoff.csv` holds the figures that its sign-off
+run recorded. Release 1.4 stays the last layout with SIGNOFF PASS, without
+the mend, and the figures below are release 1.4's unless they name run
+l23. No ECO or metal-change script belongs to one layout: the ECO rounds
+are stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
-the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l21's figures). The `signoff`
+the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l23's figures). The `signoff`
 command ends
 
     SIGNOFF PASS edp_rx: 29 passed; not applicable: frozen, rebuilt, levels,
@@ -171,14 +171,13 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
 - Open on `main`: a signed-off layout of the RTL with row S17's mend
-  (row `mended_layout`). Run l21 fails sign-off on two SRAM pin slews and
-  the own checks on the chain rules and six clock report items (run l21,
-  commit 1a92002):
-  insertion `rclk0` 3.726, `rclk1` 3.294 and `rclk3` 3.041 ns against
-  3.0, `lclk` 3.775 and `aclk` 3.796 ns against 3.5, the `test_clk`
-  spread in shift 1.039 ns against 0.4, and chains ending 1,173 to 1,709
-  um from `test_so` against 1,100; it passes the `lclk` skew (0.657 ns)
-  that release 1.4 misses.
+  (row `mended_layout`). Run l23 (commit 8378738) fails sign-off on setup
+  (-0.212 ns) and crossings, and the own clock report on `lclk` insertion
+  (4.111 ns against 3.5), `rclk2` insertion (3.007 ns against 3.0) and
+  the `test_clk` spread in shift (0.639 ns against 0.4); it passes the
+  chain rules, the lane skews and the `lclk`, `aclk` and `pclk` skews, and
+  insertion on `rclk0`, `rclk1`, `rclk3`, `aclk` and `pclk`, which
+  release 1.4 partly misses. Its placed cells are 42,068.
 
 | open item | figure, release 1.4 (run l18, recorded at 81cb3d7) | pending row | attempts (record in `runs/`) | limiting cause |
 |---|---|---|---|---|
@@ -188,20 +187,19 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 | lane insertion | `rclk1` 3.090 ns and `rclk3` 3.023 ns against 3.0; release 1.3: 2.545 to 2.979 ns | `clock_report` | none | not traced |
 | `test_clk` spread in shift | 0.512 ns against 0.4 (0.508 before the clock closing); release 1.3: 0.201 ns | `clock_report` | the shift balance of the second ECO round | not traced |
 
-Continuous integration passed at commit 1a92002 (run c39, in a clean
+Continuous integration passed at commit 8378738 (run c40, in a clean
 clone inside the project's folder with an empty home at low priority
-beside run l21, 4,107 s in all, the lock check passing), at 8d521b5 (run
-c38, 2,634 s) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305 s).
-Of the commits after 71866c7, four change the flow: cf26cd4 (the second
-global placement pass), 8d521b5 (the scan stage's don't-use list),
-1a92002 (the closing round's sizing of clock-net drivers, a stage that
-continuous integration does not run) and 3af4f4f (registers held in the
-second placement pass). No continuous-integration run covers 3af4f4f.
+beside run l23, 2,204 s in all, the lock check passing), at 1a92002 (run
+c39, 4,107 s) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305 s).
+The commits after 8378738 that change the flow, f9ad7d0 (the final ECO
+round) and 323b587 (the scan stage's segment ends), change stages that
+continuous integration does not run; no continuous-integration run
+covers them.
 
 Each figure names its run (records in `runs/`) and the commit it ran on. The
-table gives release 1.4, the last layout with SIGNOFF PASS; run l21's figures, for the
+table gives release 1.4, the last layout with SIGNOFF PASS; run l23's figures, for the
 mended RTL, are in the bullets above and in `runs/closure.rst`, section
-Sign-off of run l21.
+Sign-off of run l23.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
 and are estimates.
 
@@ -280,7 +278,12 @@ level above only where pins stay over), a padding buffer for each group
 of at most three registers that drive output ports more than 0.35 ns
 before the latest of their clock, then setup and hold repair with
 a setup margin of `CLOSE_SETUP_MARGIN` (0.1 ns) in `func` and hold in
-`shift`; it writes `build/flow/final.odb`), `make gds`, `make views-handoff` (timing views,
+`shift`), `make eco-final` (the final round in `build/flow/eco_final/`,
+on the extracted parasitics of the closing round's layout: a buf_4 beside
+each driver over `FINAL_SLOW_SLEW` (0.9 ns) of slew that has no larger
+size on a path under the setup margin, then setup and hold repair with
+the same margin in `func` and hold in `shift`; it writes
+`build/flow/final.odb`), `make gds`, `make views-handoff` (timing views,
 abstract, netlists and SDC under `build/handoff/`) and `make layout-picture`. Each saves its database
 under `build/flow/` and is redone when the content of its inputs changes.
 `build/` may be a link to a cache folder.
