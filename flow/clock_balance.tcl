@@ -24,6 +24,42 @@ namespace eval clock_balance {
   variable overshoot_ns 0.02
   # pads that a faster cell made later
   variable no_faster [dict create]
+  # whether a tap without a slower step gets a new padding cell (test_clk branches only)
+  variable add_pads 0
+  variable added_pad sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+
+# a new padding cell ahead of a clock mux's test_clk input, or ""
+# On run l23's second ECO round the test_clk balance left the rclk0, rclk1 and pclk muxes
+# at about 5.61 ns with no padding cell to make slower, 0.61 ns before lclk's, whose branch
+# could not be made faster, and the own clock report read a spread of 0.639 ns in shift.
+# Such a mux gets one more padding cell on its test_clk input, which the later rounds step
+# along the ladder like the others. Only test_clk, the clock in shift alone, passes it.
+proc clock_balance::add_pad {tap} {
+  variable added_pad
+  if {![string match *mux2* [[$tap getMaster] getName]]} {
+    return ""
+  }
+  set input [$tap findITerm A1]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set location [$tap getLocation]
+  # An insertion over the extracted parasitics stops with EST-0104 (inconsistent parasitics
+  # state), so the nets are estimated again first and the extraction read over them after,
+  # as flow/eco_shift.tcl does ahead of its hold repair; the new net keeps its estimate.
+  estimate_parasitics -placement
+  insert_buffer -net [$net getName] -load_pins [list "[$tap getName]/A1"] -buffer_cell $added_pad \
+    -location [list [um [lindex $location 0]] [um [lindex $location 1]]] -buffer_name test_clk_pad_added
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::parasitics/edp_rx_$corner.spef
+  }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match test_clk_pad_* [[$driver getInst] getName]]} {
+    error "clock balance: no padding cell ahead of [$tap getName]/A1 after the insertion"
+  }
+  return [$driver getInst]
 }
 
 proc clock_balance::taps {domain} {
@@ -223,6 +259,7 @@ proc clock_balance::balance_shift {} {
   }
   set pad_pattern test_clk_pad_*
   set early_ns 0.15
+  set ::clock_balance::add_pads 1
   set muxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *mux2* [[$inst getMaster] getName]] && [[$inst findITerm A0] getNet] ne "NULL"
@@ -323,6 +360,13 @@ proc clock_balance::balance_group {domain group} {
         if {$pad ne ""} {
           swap $pad 1
           lappend stepped [list $name $pad $mean]
+        } elseif {$::clock_balance::add_pads} {
+          set pad [add_pad [$block findInst $name]]
+          if {$pad ne ""} {
+            puts [format "clock balance: %s %.3f ns, %s added as %s" $name $mean [$pad getName] \
+              [[$pad getMaster] getName]]
+            lappend stepped [list $name $pad $mean]
+          }
         }
       }
     }
