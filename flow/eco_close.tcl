@@ -37,15 +37,7 @@ proc repair_timing {args} {
   clock_close::reload
   set margin [env_or CLOSE_SETUP_MARGIN 0.1]
   puts "eco close: setup at ss before the timing repair [format %.3f [worst_slack -max]] ns, margin $margin ns"
-  # Buffer removal crashed the repair here (signal 11 in its slew estimate, stitchTrees) on
-  # run l18's patched layout, so it is left out; sizing, pin swaps and buffering remain.
-  stock_repair_timing -setup -setup_margin $margin -hold -hold_margin 0.03 -skip_buffer_removal
-  puts "eco close: setup [format %.3f [worst_slack -max]] ns and hold [format %.3f [worst_slack -min]] ns after the\
-    timing repair, [llength [electrical_violators]] pins over a slew or capacitance limit, on the parasitics of the session"
-  set faults [connectivity_faults]
-  if {[llength $faults] > 0} {
-    error "eco close: the netlist has [llength $faults] connectivity faults after the repair, first [lrange $faults 0 4]"
-  }
+  margin_timing_repair "eco close" $margin
 }
 source flow/eco_touched.tcl
 source flow/eco.tcl

@@ -67,13 +67,7 @@ proc repair_timing {args} {
   puts "eco final: setup at ss before the repair [format %.3f [worst_slack -max]] ns, margin $margin ns"
   buffer_slow_drivers [slow_drivers $margin [env_or FINAL_SLOW_SLEW 0.9]]
   puts "eco final: setup at ss after the buffers [format %.3f [worst_slack -max]] ns"
-  stock_repair_timing -setup -setup_margin $margin -hold -hold_margin 0.03 -skip_buffer_removal
-  puts "eco final: setup [format %.3f [worst_slack -max]] ns and hold [format %.3f [worst_slack -min]] ns after the\
-    timing repair, [llength [electrical_violators]] pins over a slew or capacitance limit, on the parasitics of the session"
-  set faults [connectivity_faults]
-  if {[llength $faults] > 0} {
-    error "eco final: the netlist has [llength $faults] connectivity faults after the repair, first [lrange $faults 0 4]"
-  }
+  margin_timing_repair "eco final" $margin
 }
 source flow/eco_touched.tcl
 source flow/eco.tcl

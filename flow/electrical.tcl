@@ -447,3 +447,18 @@ proc margin_repair {label} {
   }
   electrical_margins 0.0 0
 }
+
+# setup and hold repair with a setup margin, then the figures and the netlist's connectivity,
+# for the closing and final rounds, which wrap repair_timing as stock_repair_timing; LABEL
+# heads their lines
+# Buffer removal crashed the repair (signal 11 in its slew estimate, stitchTrees) on run
+# l18's patched layout, so it is left out; sizing, pin swaps and buffering remain.
+proc margin_timing_repair {label margin} {
+  stock_repair_timing -setup -setup_margin $margin -hold -hold_margin 0.03 -skip_buffer_removal
+  puts "$label: setup [format %.3f [worst_slack -max]] ns and hold [format %.3f [worst_slack -min]] ns after the\
+    timing repair, [llength [electrical_violators]] pins over a slew or capacitance limit, on the parasitics of the session"
+  set faults [connectivity_faults]
+  if {[llength $faults] > 0} {
+    error "$label: the netlist has [llength $faults] connectivity faults after the repair, first [lrange $faults 0 4]"
+  }
+}
