@@ -11,7 +11,7 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L35 are faults of the layout, the flow and the own checks
+fix. Rows L1 to L36 are faults of the layout, the flow and the own checks
 that the runs from f1 to l23 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
@@ -364,3 +364,8 @@ specification and of Ports and Registers.
      - high
      - A segment that a lockup latch follows ends on the ordinary flop nearest its last one among its last 64 (``flow/scan.tcl``).
      - Run l24 (scan stage at 323b587 on l23's placement): chain 7's lockup latch beside ``u_hs_pixel_status.req_reg``, a crossing's source
+   * - L36
+     - Run l23's second ECO round balanced the ``test_clk`` branches in shift only to 5.612 to 6.226 ns at the clock muxes: the ``rclk0``, ``rclk1`` and ``pclk`` branches had no padding cell left to make slower and ``lclk``'s none to make faster, and the own clock report read a ``test_clk`` spread of the domain means in shift of 0.639 ns against 0.4 (release 1.4: 0.512).
+     - medium
+     - In the shift balance a clock mux that is early by more than 0.15 ns and has no slower padding step gets a new clkdlybuf4s25_2 on its ``test_clk`` input, which the later steps move along the ladder; the nets are estimated again before the insertion and the extraction read over them after (``flow/clock_balance.tcl``).
+     - Run l23's second-round database with its extraction, the balance alone: mux means from 5.612 to 6.226 ns to 5.980 to 6.226 ns, hold in shift +0.066 ns

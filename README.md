@@ -66,9 +66,12 @@ to Final ECO round on run l23):
   42,068 cells against release 1.4's 41,770.
 - Commit f9ad7d0 adds a final ECO round (`make eco-final`, row L34), which
   took run l23's setup to +0.149 ns in sign-off's slack check, run alone
-  on that layout (run l23f); commit 323b587 mends the scan stage (row L35). Run l24, the flow
-  of 323b587 from l23's placement, was routing when this status was
-  written.
+  on that layout (run l23f); commit 323b587 mends the scan stage (row
+  L35), and commit 023822b adds padding cells to the early `test_clk`
+  branches in the shift balance (row L36). Run l24, the flow of c627f81
+  from l23's placement (its scan stage to its first ECO round at 323b587
+  and 023822b, whose files for those stages are the same), was in its
+  first ECO round when this status was written.
 - Run l21 (commit 1a92002) failed `electrical` on two SRAM address pins
   and the chain rules; run l22 (3af4f4f) was stopped in its first ECO
   round with its machine.
@@ -192,9 +195,9 @@ clone inside the project's folder with an empty home at low priority
 beside run l23, 2,204 s in all, the lock check passing), at 1a92002 (run
 c39, 4,107 s) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305 s).
 The commits after 8378738 that change the flow, f9ad7d0 (the final ECO
-round) and 323b587 (the scan stage's segment ends), change stages that
-continuous integration does not run; no continuous-integration run
-covers them.
+round), 323b587 (the scan stage's segment ends), 023822b (the shift
+balance's new padding cells) and c627f81 (one procedure for two rounds),
+change stages that continuous integration does not run.
 
 Each figure names its run (records in `runs/`) and the commit it ran on. The
 table gives release 1.4, the last layout with SIGNOFF PASS; run l23's figures, for the
