@@ -128,6 +128,7 @@ l23      8378738   ECO (closing)    +0.007    0.00     0.069  0         0      2
 l23s     1ce9c76   sign-off (GDS)   -0.212    -0.21    0.069  0         0      579,160     42,068  1,822 s  Sign-off of run l23
 l23f     f9ad7d0   ECO (final)      +0.172    0.00     0.069  0         0      n/r         42,068  421 s    Final ECO round on run l23 (run l23f)
 l23fs    f9ad7d0   sign-off (part)  +0.149    0.00     0.069  n/a       n/a    n/r         42,068  422 s    Final ECO round on run l23 (run l23f)
+c41      c627f81   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,877 s  (continuous integration)
 c40      8378738   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,204 s  (continuous integration)
 c39      1a92002   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     4,107 s  (continuous integration)
 c38      8d521b5   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,634 s  (continuous integration)
@@ -193,16 +194,22 @@ iterations on the placed database, without the clock tree.
 Continuous integration
 ----------------------
 
+Run c41 (commit c627f81, with the final ECO round, the scan stage's
+segment ends and the shift balance's new padding cells, none of which
+continuous integration runs, and the make file that holds the new stage),
+in a clean clone inside the project's folder with an empty home at low
+priority beside run l24's first ECO round, passed in 1,877 s: synthesis
+39 s, floorplan 20 s, power grid 11 s, plain placement 737 s, the early
+sign-off check 223 s, the floorplan check 7 s and the own tests 118 s (35
+of 35), with the sign-off checks at 1,872 s beside the flow.
+
 Run c40 (commit 8378738, the SRAM pin repair of the ECO rounds), in a
 clean clone inside the project's folder with an empty home at low
 priority beside run l23's tree, routing and ECO rounds, passed in 2,204
 s: synthesis 29 s, floorplan 11 s, power grid 12 s, plain placement
 1,089 s, the early sign-off check 211 s, the floorplan check 7 s and the
 own tests 99 s (35 of 35), with the sign-off checks at 2,203 s beside the
-flow; the lock check passed. No continuous-integration run covers the
-later flow commits f9ad7d0 (final ECO round) and 323b587 (scan stage),
-whose files CI's stages do not run, except ``flow/scan.tcl``, which none
-of CI's stages reads either.
+flow; the lock check passed.
 
 Run c39 (commit 1a92002, the flow of run l21), in a clean clone inside
 the project's folder with an empty home at low priority beside run l21 and

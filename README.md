@@ -190,14 +190,15 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 | lane insertion | `rclk1` 3.090 ns and `rclk3` 3.023 ns against 3.0; release 1.3: 2.545 to 2.979 ns | `clock_report` | none | not traced |
 | `test_clk` spread in shift | 0.512 ns against 0.4 (0.508 before the clock closing); release 1.3: 0.201 ns | `clock_report` | the shift balance of the second ECO round | not traced |
 
-Continuous integration passed at commit 8378738 (run c40, in a clean
+Continuous integration passed at commit c627f81 (run c41, in a clean
 clone inside the project's folder with an empty home at low priority
-beside run l23, 2,204 s in all, the lock check passing), at 1a92002 (run
-c39, 4,107 s) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305 s).
-The commits after 8378738 that change the flow, f9ad7d0 (the final ECO
-round), 323b587 (the scan stage's segment ends), 023822b (the shift
-balance's new padding cells) and c627f81 (one procedure for two rounds),
-change stages that continuous integration does not run.
+beside run l24, 1,877 s in all), at 8378738 (run c40, 2,204 s, the lock
+check passing) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305
+s). The flow commits after 8378738, f9ad7d0 (the final ECO round),
+323b587 (the scan stage's segment ends), 023822b (the shift balance's new
+padding cells) and c627f81 (one procedure for two rounds), change stages
+that continuous integration does not run; run c41 covers its stages at
+c627f81.
 
 Each figure names its run (records in `runs/`) and the commit it ran on. The
 table gives release 1.4, the last layout with SIGNOFF PASS; run l23's figures, for the
