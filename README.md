@@ -70,8 +70,10 @@ to Final ECO round on run l23):
   L35), and commit 023822b adds padding cells to the early `test_clk`
   branches in the shift balance (row L36). Run l24, the flow of c627f81
   from l23's placement (its scan stage to its first ECO round at 323b587
-  and 023822b, whose files for those stages are the same), was in its
-  first ECO round when this status was written.
+  and 023822b, whose files for those stages are the same), reached its
+  GDS (setup +0.139 ns and hold +0.079 ns on its final round's
+  parasitics); its sign-off run had not ended when this status was
+  written, so it has no sign-off figure.
 - Run l21 (commit 1a92002) failed `electrical` on two SRAM address pins
   and the chain rules; run l22 (3af4f4f) was stopped in its first ECO
   round with its machine.
