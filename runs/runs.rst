@@ -129,6 +129,7 @@ l23s     1ce9c76   sign-off (GDS)   -0.212    -0.21    0.069  0         0      5
 l23f     f9ad7d0   ECO (final)      +0.172    0.00     0.069  0         0      n/r         42,068  421 s    Final ECO round on run l23 (run l23f)
 l23fs    f9ad7d0   sign-off (part)  +0.149    0.00     0.069  n/a       n/a    n/r         42,068  422 s    Final ECO round on run l23 (run l23f)
 l24      c627f81   ECO (final)      +0.139    0.00     0.079  0         n/r    2,475,004   42,068  8,594 s  Run l24
+l24s     c627f81   sign-off (GDS)   +0.056    0.00     0.062  0         0      579,110     42,068  2,053 s  Sign-off of run l24
 c41      c627f81   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,877 s  (continuous integration)
 c40      8378738   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,204 s  (continuous integration)
 c39      1a92002   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     4,107 s  (continuous integration)

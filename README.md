@@ -48,7 +48,7 @@ the write of the blanking start's own cycle, so when a line's last word and
 the blanking start reached it together, a discard after an output frame
 cut by the lock kept the old frame's last word, and the next frame showed
 it first and lost its own last eight pixels. **Releases 1.1 to 1.4 carry
-this fault.** No layout of the mended RTL is signed off (row
+this fault.** No layout of the mended RTL is released (row
 `mended_layout` in `signoff/pending`; `runs/closure.rst`, sections Run l19
 to Final ECO round on run l23):
 
@@ -70,24 +70,29 @@ to Final ECO round on run l23):
   L35), and commit 023822b adds padding cells to the early `test_clk`
   branches in the shift balance (row L36). Run l24, the flow of c627f81
   from l23's placement (its scan stage to its first ECO round at 323b587
-  and 023822b, whose files for those stages are the same), reached its
-  GDS (setup +0.139 ns and hold +0.079 ns on its final round's
-  parasitics); its sign-off run had not ended when this status was
-  written, so it has no sign-off figure.
+  and 023822b, whose files for those stages are the same), is the first
+  layout of the mended RTL with **SIGNOFF PASS** (29 passed; setup
+  +0.056 ns, hold +0.062 ns; `doc/images/layout_l24.png`,
+  `doc/reports/worst_paths_l24.txt`, `runs/signoff.csv`). Its own checks
+  pass the chain rules, the Gray bus report, the scan and reset
+  simulations, the hand-off checks, every skew and the `test_clk` spread
+  (0.332 ns), and fail insertion on `lclk` (3.991 ns, release 1.4: 4.480)
+  and `rclk2` (3.067 ns against 3.0, which release 1.4 met); it places
+  42,068 cells against 41,770. So it is not tagged a release, and the
+  mend's row `mended_layout` stays open.
 - Run l21 (commit 1a92002) failed `electrical` on two SRAM address pins
   and the chain rules; run l22 (3af4f4f) was stopped in its first ECO
   round with its machine.
 
 `doc/images/layout_l23.png` is run l23's routed layout, drawn from the GDS
 by `scripts/layout_picture.py`, and `doc/reports/worst_paths_l23.txt` holds
-its worst paths; `runs/signoff.csv` holds the figures that its sign-off
-run recorded. Release 1.4 stays the last layout with SIGNOFF PASS, without
+its worst paths. Release 1.4 stays the last released layout with SIGNOFF PASS, without
 the mend, and the figures below are release 1.4's unless they name run
 l23. No ECO or metal-change script belongs to one layout: the ECO rounds
 are stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
-the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l23's figures). The `signoff`
+the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l24's figures). The `signoff`
 command ends
 
     SIGNOFF PASS edp_rx: 29 passed; not applicable: frozen, rebuilt, levels,
@@ -175,8 +180,10 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   `lclk`, `aclk`, `rclk1` and `rclk3`, `lclk` skew and the `test_clk`
   spread in shift (row `clock_report` in `signoff/pending`); and the
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
-- Open on `main`: a signed-off layout of the RTL with row S17's mend
-  (row `mended_layout`). Run l23 (commit 8378738) fails sign-off on setup
+- Open on `main`: a released layout of the RTL with row S17's mend (row
+  `mended_layout`). Run l24 (c627f81) has SIGNOFF PASS and misses `rclk2`
+  insertion (3.067 ns) and the placed cell count (42,068) that release
+  1.4 met. Run l23 (commit 8378738) fails sign-off on setup
   (-0.212 ns) and crossings, and the own clock report on `lclk` insertion
   (4.111 ns against 3.5), `rclk2` insertion (3.007 ns against 3.0) and
   the `test_clk` spread in shift (0.639 ns against 0.4); it passes the
@@ -203,9 +210,9 @@ that continuous integration does not run; run c41 covers its stages at
 c627f81.
 
 Each figure names its run (records in `runs/`) and the commit it ran on. The
-table gives release 1.4, the last layout with SIGNOFF PASS; run l23's figures, for the
-mended RTL, are in the bullets above and in `runs/closure.rst`, section
-Sign-off of run l23.
+table gives release 1.4, the last release; run l24's figures, for the
+mended RTL and with SIGNOFF PASS, are in the bullets above and in
+`runs/closure.rst`, section Sign-off of run l24.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
 and are estimates.
 
