@@ -363,9 +363,9 @@ specification and of Ports and Registers.
      - Run l23's sign-off run failed ``crossings``: the scan stage ended chain 7's ``pclk`` segment on ``u_clocks.u_pix_hs_p_rst.release_chain[0]_reg``, a reset synchronizer's first stage, and the lockup latch after it took its Q, a load that func's scan enable does not switch off, beside the second stage. The stage kept synchronizers off a chain's last flop only.
      - high
      - A segment that a lockup latch follows ends on the ordinary flop nearest its last one among its last 64 (``flow/scan.tcl``).
-     - Run l24 (scan stage at 323b587 on l23's placement): chain 7's lockup latch beside ``u_hs_pixel_status.req_reg``, a crossing's source
+     - Run l24 (scan stage at 323b587 on l23's placement): chain 7's lockup latch beside ``u_hs_pixel_status.req_reg``, a crossing's source; sign-off's crossings check passes
    * - L36
      - Run l23's second ECO round balanced the ``test_clk`` branches in shift only to 5.612 to 6.226 ns at the clock muxes: the ``rclk0``, ``rclk1`` and ``pclk`` branches had no padding cell left to make slower and ``lclk``'s none to make faster, and the own clock report read a ``test_clk`` spread of the domain means in shift of 0.639 ns against 0.4 (release 1.4: 0.512).
      - medium
      - In the shift balance a clock mux that is early by more than 0.15 ns and has no slower padding step gets a new clkdlybuf4s25_2 on its ``test_clk`` input, which the later steps move along the ladder; the nets are estimated again before the insertion and the extraction read over them after (``flow/clock_balance.tcl``).
-     - Run l23's second-round database with its extraction, the balance alone: mux means from 5.612 to 6.226 ns to 5.980 to 6.226 ns, hold in shift +0.066 ns
+     - Run l23's second-round database with its extraction, the balance alone: mux means from 5.612 to 6.226 ns to 5.980 to 6.226 ns, hold in shift +0.066 ns; run l24: ``test_clk`` spread in shift 0.332 ns in the own clock report, SIGNOFF PASS
