@@ -52,8 +52,8 @@ this fault.** No layout of the mended RTL is released (row
 `mended_layout` in `signoff/pending`; `runs/closure.rst`, sections Run l19
 to Final ECO round on run l23):
 
-- Run l23 (commit 8378738, with the placement of commit 3af4f4f) is the
-  last finished layout. Its sign-off run fails `slack` (setup -0.212 ns
+- Run l23 (commit 8378738, with the placement of commit 3af4f4f)
+  finished before run l24. Its sign-off run fails `slack` (setup -0.212 ns
   at ss on one APB read path, row L34) and `crossings` (chain 7's lockup
   latch after a reset synchronizer's first stage, row L35); every other
   check passes, `electrical` among them, since the ECO rounds now buffer
@@ -182,8 +182,9 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
   placed cell count, 41,770 against about 36,000 (row `placed_cells`).
 - Open on `main`: a released layout of the RTL with row S17's mend (row
   `mended_layout`). Run l24 (c627f81) has SIGNOFF PASS and misses `rclk2`
-  insertion (3.067 ns) and the placed cell count (42,068) that release
-  1.4 met. Run l23 (commit 8378738) fails sign-off on setup
+  insertion (3.067 ns against 3.0), which release 1.4 met, and places
+  42,068 cells, 298 more than release 1.4's 41,770, against about 36,000.
+  Run l23 (commit 8378738) fails sign-off on setup
   (-0.212 ns) and crossings, and the own clock report on `lclk` insertion
   (4.111 ns against 3.5), `rclk2` insertion (3.007 ns against 3.0) and
   the `test_clk` spread in shift (0.639 ns against 0.4); it passes the
