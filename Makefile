@@ -17,7 +17,8 @@ STAGE = scripts/stage.sh
 FLOW = $(FLOW_DIR)
 RTL = $(sort $(wildcard rtl/*.sv))
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-VIEWS = $(foreach macro,$(SRAMS),build/views/$(macro).lef build/views/$(macro)_TT_1p8V_25C.lib)
+SRAM_VIEWS = $(foreach macro,$(SRAMS),build/views/$(macro).lef build/views/$(macro)_TT_1p8V_25C.lib)
+VIEWS = $(SRAM_VIEWS) build/views/sky130_fd_sc_hd.lef
 
 # a stand-in netlist skips synthesis
 NETLIST_STAGE = $(if $(filter $(FLOW)/synth.v,$(NETLIST)),synth,views)
@@ -25,11 +26,11 @@ NETLIST_STAGE = $(if $(filter $(FLOW)/synth.v,$(NETLIST)),synth,views)
 .PHONY: views synth floorplan pdn place check-floorplan early bench test test-long test-mutants ci
 
 views:
-	@$(STAGE) views build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef flow/sram_views.tcl -- \
-	  tclsh flow/sram_views.tcl
+	@$(STAGE) views build/views/sky130_fd_sc_hd.lef flow/sram_views.tcl flow/cell_view.tcl -- \
+	  bash -c "tclsh flow/sram_views.tcl && tclsh flow/cell_view.tcl"
 
 synth: views
-	@$(STAGE) synth $(FLOW)/synth.v flow/synth.tcl $(RTL) $(VIEWS) -- \
+	@$(STAGE) synth $(FLOW)/synth.v flow/synth.tcl $(RTL) $(SRAM_VIEWS) -- \
 	  yosys -c flow/synth.tcl
 
 floorplan: $(NETLIST_STAGE)

@@ -1,6 +1,5 @@
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set line_sram sky130_sram_2kbyte_1rw1r_32x512_8
 set packet_sram sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -14,6 +13,11 @@ proc env_or {name default} {
 set netlist [env_or NETLIST build/flow/synth.v]
 set func_sdc [env_or SDC constraints/func.sdc]
 set views [env_or VIEWS build/views]
+# the run-time copy of the cell LEF (flow/cell_view.tcl): the antenna cell without gate area
+set cell_lef $views/sky130_fd_sc_hd.lef
+if {![file exists $cell_lef]} {
+  error "no $cell_lef: run make views"
+}
 set out [env_or FLOW_DIR build/flow]
 set reports $out/reports
 file mkdir $reports
