@@ -123,7 +123,12 @@ rate steps                 Short frames with ``pclk`` following the word, lanes 
                            frame. Two MSAs with every byte changed, one symbol short and one symbol long,
                            must leave every MSA register at the values of the last full MSA. Three MSAs
                            with lane 0, 1 or 2 garbled must each be dropped, counted in ``MSA_ERRORS`` and
-                           raise no ``msa_update``, and the next whole MSA must be taken. Scrambling is
+                           raise no ``msa_update``, and the next whole MSA must be taken. A later frame
+                           carries an SS in its last blanking line and a BE in the horizontal blanking of its
+                           first active line on lane 0 alone, and a VB-ID flag of 1 in its second active line
+                           and an FE in the fill of its third on lanes 1 and 3 alone. None of them may be
+                           taken, so the frame must be bit-exact with ``VIDEO_ERRORS``, ``PKT_COUNT`` and
+                           ``PKT_WRITE_PTR`` unchanged. Scrambling is
                            switched while a lane is in reset and as another leaves reset. Then, in 64-pixel
                            lines (``Htotal`` 112) of 120-line frames with four blanking lines, ``pclk`` runs at
                            a third of the stream's rate for one frame, so the line buffer overflows, and is
@@ -197,10 +202,14 @@ The short-line case takes its line length per lane from
 Line structure, at depth 16.
 
 ``make test-mutants`` applies each patch in ``tests/cases/mutants`` to a
-scratch copy of ``rtl/``, builds the testbench on the copy and runs
-``+test=frame_lock``, which holds the rate steps. The clean RTL must pass
-first, and the target fails on a mutant that passes. The patches change the
-bounds of the tracker's rate-step detection. Each copy takes about eight
+scratch copy of ``rtl/``, builds the testbench on the copy and runs the
+bench runs listed on the patch's ``Runs:`` line, or ``+test=frame_lock``,
+which holds the rate steps, where the patch lists none. The clean RTL must
+pass every listed run first, and the target fails on a mutant that passes
+its runs. Four patches change the bounds of the tracker's rate-step
+detection. The fifth, ``stream_parser_lone_lane``, turns one term of the
+parser's three-of-four lane vote into lane 0 alone or lanes 1 and 3
+together, and runs ``+test=stream_faults``. Each copy takes about eight
 minutes to build on two cores, so the target runs outside continuous
 integration. ``+test=tracker_rate``, which runs the same steps after its
 own bring-up, was run by hand on the same builds.

@@ -36,6 +36,10 @@ module edp_rx_source
   int garble_msa_lane = -1;
   int garbled_msa_sent = 0;
 
+  // In this frame some control symbols and one VB-ID flag go on lane 0 alone or on lanes 1
+  // and 3 alone, always outside pixel bytes, so the receiver must ignore every one of them.
+  int stray_frame = -1;
+
   // The last transfer unit of each active line can carry its pixel bytes up to the next BS,
   // with no FS or FE. The frame end_align_frame can be made to end on a symbol count (lane 0,
   // from start) of end_align_residue modulo 4, by lengthening its first line built after the
@@ -247,6 +251,10 @@ module edp_rx_source
       end
     end
 
+    // stray SS
+    if (lead_in == 0 && frame == stray_frame && line_in_frame == vblank_lines - 1)
+      symbols[0][length - 8] = make_symbol(TAG_OTHER, 1, SYM_SS);
+
     // active line: BE, then transfer units that end at the next BS
     if (!vblank && lead_in == 0) begin
       int active_line = line_in_frame - vblank_lines;
@@ -293,6 +301,22 @@ module edp_rx_source
           end
           symbols[k][base + 63] = make_symbol(TAG_MARK, 1, SYM_FE);
         end
+      end
+
+      // stray BE, VB-ID flag and FE
+      if (frame == stray_frame) begin
+        case (active_line)
+          0: symbols[0][4] = make_symbol(TAG_OTHER, 1, SYM_BE);
+          1: begin
+            symbols[1][1].data = 8'h01;
+            symbols[3][1].data = 8'h01;
+          end
+          2: begin
+            symbols[1][start + unit_bytes(0) + 1] = make_symbol(TAG_OTHER, 1, SYM_FE);
+            symbols[3][start + unit_bytes(0) + 1] = make_symbol(TAG_OTHER, 1, SYM_FE);
+          end
+          default: ;
+        endcase
       end
     end
 

@@ -2180,6 +2180,7 @@ module edp_rx_tb;
     wait_lines(format.vtotal);
     expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "msa_update from the next whole MSA");
     expect_register(REG_MSA_ERRORS, 32'hffffffff, value_before + 3, "MSA_ERRORS after a whole MSA");
+    stray_control_symbols();
 
     // hidden FS: the frame is lost, the next one is exact
     frame = source.frame + 1;
@@ -2244,6 +2245,27 @@ module edp_rx_tb;
     end_damage("scrambling off, written as lane 1 left reset");
     overflow_in_one_frame();
     cut_frames_ending_on_a_word();
+  endtask
+
+  // A control symbol or VB-ID flag on fewer than three lanes is not taken, so the frame that
+  // carries them must be exact, with no packet and no gearbox line error. A later frame also
+  // ends wait_frame_checked, so the frame number is compared as well.
+  task automatic stray_control_symbols();
+    logic [31:0] errors_before;
+    logic [31:0] packets_before;
+    logic [31:0] pointer_before;
+    int frame = source.frame + 1;
+    apb_read_up(REG_VIDEO_ERRORS, errors_before);
+    apb_read_up(REG_PKT_COUNT, packets_before);
+    apb_read_up(REG_PKT_WRITE_PTR, pointer_before);
+    source.stray_frame = frame;
+    $display("control symbols on too few lanes in frame %0d", frame);
+    wait_frame_checked(frame, "frame with control symbols on lane 0 alone and on lanes 1 and 3 alone");
+    if (last_checked_frame != frame)
+      fail($sformatf("frame %0d with control symbols on too few lanes was not checked whole", frame));
+    expect_register(REG_VIDEO_ERRORS, 32'hffffffff, errors_before, "VIDEO_ERRORS after control symbols on too few lanes");
+    expect_register(REG_PKT_COUNT, 32'hffffffff, packets_before, "PKT_COUNT after an SS on lane 0 alone");
+    expect_register(REG_PKT_WRITE_PTR, 32'hffffffff, pointer_before, "PKT_WRITE_PTR after an SS on lane 0 alone");
   endtask
 
   function automatic realtime stream_pclk_period();
