@@ -74,7 +74,7 @@ test:
 test-long:
 	bash tests/run_long.sh
 
-# the rate-step mutants in tests/cases/mutants, each on a scratch copy of rtl/, must fail frame_lock
+# each patch in tests/cases/mutants, on a scratch copy of rtl/, must fail a run from its Runs: line (frame_lock if none)
 test-mutants:
 	bash tests/run_mutants.sh
 

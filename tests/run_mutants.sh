@@ -3,15 +3,22 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/mutants
-runs=(frame_lock)
 caught_count=0
 failed=0
+
+# a patch names its bench runs on a "Runs:" line before the diff, and frame_lock is the default
+runs_of() {
+  local listed
+  listed=$(sed -n '/^--- /q; s/^Runs: //p' "$1")
+  echo "${listed:-frame_lock}"
+}
 
 passed() {
   [ "$1" -eq 0 ] && grep -q "^BENCH PASS" "$2" && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$2"
 }
 
 # The clean RTL must pass every run first, or a failing mutant shows nothing.
+read -ra runs <<< "$(for mutant in tests/cases/mutants/*.patch; do runs_of "$mutant"; done | tr ' ' '\n' | sort -u | tr '\n' ' ')"
 control=$out/clean
 rm -rf "$control"
 if ! bash tests/build_bench.sh "$control"; then
@@ -46,6 +53,7 @@ for mutant in tests/cases/mutants/*.patch; do
   fi
 
   caught=""
+  read -ra runs <<< "$(runs_of "$mutant")"
   for run in "${runs[@]}"; do
     timeout 1200 "$scratch/obj/bench" +test="$run" > "$scratch/$run.log" 2>&1
     status=$?
