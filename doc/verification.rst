@@ -236,6 +236,15 @@ too. The small step was then checked only from three frames after the
 change, by which time a false restart was back on the period, and no small
 step went down.
 
+``stream_parser_lone_lane`` fails ``+test=stream_faults`` at the first pixel
+of the frame that carries the stray control symbols (``pixel 0 of line 0,
+frame 6: 000000fb0000, expected b401ff2ed3b9``), because it takes the BE on
+lane 0 as the start of the active line. Each of the other three, sent alone
+on a scratch copy of the testbench, also fails the run on that mutant. The
+VB-ID flag restarts the output timing, the FE turns the rest of a fill into
+pixel bytes, and the SS opens a packet that the next BS closes, which is
+counted in ``PKT_COUNT``.
+
 ``+test=packet_count_limit`` runs outside the sign-off list because it is
 long. It sends 65,600 header-only packets in the vertical blanking of a
 40-line frame while the ring is read empty, and ``PKT_COUNT`` must then read
