@@ -11,8 +11,8 @@ which simulation and the routed layout showed. Row S10 holds the failing
 cases that an independent review of the plan sections on the tracker found
 in them. Rows S11 to S17 are faults of the released RTL that simulation at
 the ports showed, each fixed in the RTL with a test that fails without the
-fix. Rows L1 to L36 are faults of the layout, the flow and the own checks
-that the runs from f1 to l23 and the trials between them showed. Every fix of a function fault is part of the block
+fix. Rows L1 to L37 are faults of the layout, the flow and the own checks
+that the runs from f1 to l25 and the trials between them showed. Every fix of a function fault is part of the block
 specification and of Ports and Registers.
 
 .. list-table::
@@ -369,3 +369,8 @@ specification and of Ports and Registers.
      - medium
      - In the shift balance a clock mux that is early by more than 0.15 ns and has no slower padding step gets a new clkdlybuf4s25_2 on its ``test_clk`` input, which the later steps move along the ladder; the nets are estimated again before the insertion and the extraction read over them after (``flow/clock_balance.tcl``).
      - Run l23's second-round database with its extraction, the balance alone: mux means from 5.612 to 6.226 ns to 5.980 to 6.226 ns, hold in shift +0.066 ns; run l24: ``test_clk`` spread in shift 0.332 ns in the own clock report, SIGNOFF PASS
+   * - L37
+     - The kit's cell LEF gives the antenna diode's pin (sky130_fd_sc_hd__diode_2) an ANTENNAGATEAREA equal to its diffusion area, 0.4347 um2, and check_antennas and repair_antennas add it to the gate area of every gate that the diode protects. On the routed layout of commit 9c88ae6 (run a25) ``_27331_/A1``, a mux2_1 input of 0.126 um2 with eleven diodes at the end of 755 um of wire, read a met3 side-area ratio of 248 against 4,513, where its own gate gives 9,657; the layout of that commit built to GDS breaks the rule on 109 nets measured on the GDS, while the antenna check passed.
+     - high
+     - The flow reads a run-time copy of the cell LEF without the diode's gate area (``flow/cell_view.tcl``), which also gives 0.06 um2 to any input pin without a gate area (none in this kit). The database carries the masters, so sign-off's antenna check reads the same areas. The SRAM copies already give each input 0.06 um2.
+     - Run a25's routed layout read with the copy: 147 nets over the ratio against 3 with the kit's LEF; run l25 (commit 1d4b097): 9,991 diodes and 635 jumpers at global routing against 5,739 diodes, no overflow

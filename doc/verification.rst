@@ -245,6 +245,12 @@ VB-ID flag restarts the output timing, the FE turns the rest of a fill into
 pixel bytes, and the SS opens a packet that the next BS closes, which is
 counted in ``PKT_COUNT``.
 
+On commit e2e0bd6 the target fails: ``rate_upper_bound_tight`` no longer
+applies to ``rtl/mn_tracker.sv`` (``1 out of 1 hunk FAILED``), because its
+context line still reads ``divide_done && divisor != 24'd0``. The other
+four patches apply and are caught, and the clean RTL passes
+``+test=frame_lock`` and ``+test=stream_faults``.
+
 ``+test=packet_count_limit`` runs outside the sign-off list because it is
 long. It sends 65,600 header-only packets in the vertical blanking of a
 40-line frame while the ring is read empty, and ``PKT_COUNT`` must then read

@@ -306,7 +306,9 @@ The checks are `make check-floorplan`, `make early`, `make bench`,
 `make test`, `make own-checks` and `make signoff`. Two longer own tests run
 outside continuous integration: `make test-long` (the packet count's
 saturation) and `make test-mutants` (four rate-step mutants of the tracker
-in scratch copies of the RTL, about 40 minutes). `make signoff` builds to GDS and
+and one of the stream parser's lane vote, in scratch copies of the RTL,
+about 50 minutes; it fails, since one of the tracker's patches no longer
+applies to the RTL, as the verification plan says). `make signoff` builds to GDS and
 the hand-off views, runs `signoff run signoff/edp_rx.toml` with both modes
 at every corner and then the project's own scripts (utilization, skew and
 insertion delay per domain with the shift-mode spread of `test_clk`, the
