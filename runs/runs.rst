@@ -130,6 +130,10 @@ l23f     f9ad7d0   ECO (final)      +0.172    0.00     0.069  0         0      n
 l23fs    f9ad7d0   sign-off (part)  +0.149    0.00     0.069  n/a       n/a    n/r         42,068  422 s    Final ECO round on run l23 (run l23f)
 l24      c627f81   ECO (final)      +0.139    0.00     0.079  0         n/r    2,475,004   42,068  8,594 s  Run l24
 l24s     c627f81   sign-off (GDS)   +0.056    0.00     0.062  0         0      579,110     42,068  2,053 s  Sign-off of run l24
+a25      9c88ae6   detailed route   n/r       n/r      n/r    0         5      n/r         n/r     4,564 s  Antenna ratios without the diode's gate area (runs a25 and l25)
+l25      1d4b097   ECO (final)      +0.158    0.00     0.082  0         0      n/r         42,068  20,890 s Antenna ratios without the diode's gate area (runs a25 and l25)
+l25s     e2e0bd6   sign-off (GDS)   +0.158    0.00     0.054  0         0      591,582     42,068  3,700 s  Sign-off of run l25
+c42      e2e0bd6   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     3,226 s  (continuous integration)
 c41      c627f81   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     1,877 s  (continuous integration)
 c40      8378738   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     2,204 s  (continuous integration)
 c39      1a92002   placement (CI)   n/r       n/r      n/a    n/a       n/a    n/r         n/r     4,107 s  (continuous integration)

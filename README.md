@@ -80,6 +80,24 @@ to Final ECO round on run l23):
   and `rclk2` (3.067 ns against 3.0, which release 1.4 met); it places
   42,068 cells against 41,770. So it is not tagged a release, and the
   mend's row `mended_layout` stays open.
+- The antenna check of release 1.4 and of runs up to l24 counted the
+  antenna diode's pin as gate area (0.4347 um2 each, from the kit's cell
+  LEF), so a gate with diodes was judged against many times its real
+  area. The layout of commit 9c88ae6 built from a clean checkout breaks
+  the rule on 109 nets measured on its GDS, and run a25 (its routed
+  layout) on 147 by check_antennas with the diode's gate area dropped.
+  Their antenna passes do not stand. Commit 1d4b097 makes the flow, and
+  through its database the sign-off's antenna check, read a run-time copy
+  of the cell LEF without that area (row L37). Run l25 (the flow of
+  1d4b097 from an empty build folder, signed off at e2e0bd6) ends with 0
+  antenna nets and 0 markers, and has **SIGNOFF PASS** (29 passed; setup
+  +0.158 ns, hold +0.054 ns; `runs/closure.rst`, section Sign-off of run
+  l25; `runs/signoff.csv`). Its own checks
+  give the same results as run l24's: `rclk2` insertion 3.062 ns and
+  `lclk` insertion 3.982 ns fail, every skew, the `test_clk` spread in
+  shift (0.376 ns), the Gray bus report, the scan and reset simulations,
+  the chain rules and the hand-off checks pass. It places 42,068 cells.
+  Its layout is `doc/images/layout_l25.png`.
 - Run l21 (commit 1a92002) failed `electrical` on two SRAM address pins
   and the chain rules; run l22 (3af4f4f) was stopped in its first ECO
   round with its machine.
@@ -92,7 +110,7 @@ l23. No ECO or metal-change script belongs to one layout: the ECO rounds
 are stages of the flow and run on every layout.
 
 **Release 1.4** (local tag `v1.4`) is the layout of run l18, recorded by
-the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l24's figures). The `signoff`
+the sign-off run at commit 81cb3d7 (`runs/signoff.csv` at tag `v1.4`; the file on `main` holds run l25's figures). The `signoff`
 command ends
 
     SIGNOFF PASS edp_rx: 29 passed; not applicable: frozen, rebuilt, levels,
@@ -166,7 +184,7 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 
 - Closed in release 1.4 (run l18, recorded at 81cb3d7): setup at every
   corner (+0.087 ns at ss) and hold in both modes (+0.034 ns at ff),
-  routing (0 markers, no open), antennas, DRC (KLayout rules; density is
+  routing (0 markers, no open), DRC (KLayout rules; density is
   not checked by the command), LVS (SRAMs as black boxes), clock-pin slew
   (worst 134.44 ps at tt against 150) and port skew (worst 0.425 ns),
   slew and capacitance at every corner, `constrained` and `exceptions`,
@@ -179,11 +197,14 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 - Open in release 1.4 (same run): in the own clock report, insertion on
   `lclk`, `aclk`, `rclk1` and `rclk3`, `lclk` skew and the `test_clk`
   spread in shift (row `clock_report` in `signoff/pending`); and the
-  placed cell count, 41,770 against about 36,000 (row `placed_cells`).
+  placed cell count, 41,770 against about 36,000 (row `placed_cells`);
+  and antennas, whose check counted the diodes' gate area (above).
 - Open on `main`: a released layout of the RTL with row S17's mend (row
   `mended_layout`). Run l24 (c627f81) has SIGNOFF PASS and misses `rclk2`
   insertion (3.067 ns against 3.0), which release 1.4 met, and places
   42,068 cells, 298 more than release 1.4's 41,770, against about 36,000.
+  Run l25 (1d4b097) has SIGNOFF PASS and misses the same two, with
+  `rclk2` insertion at 3.062 ns and 42,068 placed cells.
   Run l23 (commit 8378738) fails sign-off on setup
   (-0.212 ns) and crossings, and the own clock report on `lclk` insertion
   (4.111 ns against 3.5), `rclk2` insertion (3.007 ns against 3.0) and
@@ -200,7 +221,9 @@ a die of 4,641.40 x 1,177.76 um (5,466,455 um2) with a core of 4,621.16 x
 | lane insertion | `rclk1` 3.090 ns and `rclk3` 3.023 ns against 3.0; release 1.3: 2.545 to 2.979 ns | `clock_report` | none | not traced |
 | `test_clk` spread in shift | 0.512 ns against 0.4 (0.508 before the clock closing); release 1.3: 0.201 ns | `clock_report` | the shift balance of the second ECO round | not traced |
 
-Continuous integration passed at commit c627f81 (run c41, in a clean
+Continuous integration passed at commit e2e0bd6 (run c42, in a clean
+clone with an empty home at low priority beside run l25's sign-off, 3,226
+s in all; the commits after it change documents only), at commit c627f81 (run c41, in a clean
 clone inside the project's folder with an empty home at low priority
 beside run l24, 1,877 s in all), at 8378738 (run c40, 2,204 s, the lock
 check passing) and at 8d4c1d7, the flow of release 1.4 (run c35, 1,305
@@ -211,9 +234,10 @@ that continuous integration does not run; run c41 covers its stages at
 c627f81.
 
 Each figure names its run (records in `runs/`) and the commit it ran on. The
-table gives release 1.4, the last release; run l24's figures, for the
-mended RTL and with SIGNOFF PASS, are in the bullets above and in
-`runs/closure.rst`, section Sign-off of run l24.
+table gives release 1.4, the last release; the figures of runs l24 and
+l25, for the mended RTL and with SIGNOFF PASS, are in the bullets above
+and in `runs/closure.rst`, sections Sign-off of run l24 and Sign-off of
+run l25. `runs/signoff.csv` on `main` holds run l25's figures.
 Slow-corner figures on SRAM paths rest on the kit's typical-only SRAM views
 and are estimates.
 
@@ -238,10 +262,10 @@ and are estimates.
 | Gray bus delay and spread | 10 ns, 1.5 ns | 0.862 ns worst delay (line_write, ss) and 0.276 ns worst spread (pixel_count, ss), no hold cells, both corners; release 1.3: 0.824 and 0.219 ns | l18, 81cb3d7 (release 1.4) | met |
 | static IR drop | 3% per rail | 1.76% worst rail; release 1.3: 1.76% | l18, 81cb3d7 (release 1.4) | met |
 | global route overflow | none | 0 | l18's global route, 6a5d4f3 | met |
-| detailed routing | clean | 0 markers and 0 antenna nets after the closing round | l18, 81cb3d7 | met |
+| detailed routing | clean | 0 markers and 0 antenna nets after the closing round (antennas counted with the diodes' gate area) | l18, 81cb3d7 | met |
 | DRC | clean | no marker of the KLayout rules (density not checked) | l18, 81cb3d7 (release 1.4) | met |
 | LVS | clean | clean, SRAMs as black boxes | l18, 81cb3d7 (release 1.4) | met |
-| antennas | clean | no net over the ratio | l18, 81cb3d7 (release 1.4) | met |
+| antennas | clean | judged with the diodes' gate area, so the check's pass does not stand; run l25: no net over the ratio without it | l18, 81cb3d7 (release 1.4); l25, e2e0bd6 | open (release 1.4) |
 | power at the workload | reported | 148.54 mW; release 1.3: 148.32 mW | l18, 81cb3d7 (release 1.4) | reported |
 | mutants | 85% of 30, 70% of 20 | 100% and 95% (the control survivor 93, `filter_add` stuck at 1) | l18, 81cb3d7 (release 1.4) | met |
 | coverage | 90% of lines and branches | 99.39% of lines, 98.70% of branches | l18, 81cb3d7 (release 1.4) | met |
