@@ -97,7 +97,8 @@ to Final ECO round on run l23):
   `lclk` insertion 3.982 ns fail, every skew, the `test_clk` spread in
   shift (0.376 ns), the Gray bus report, the scan and reset simulations,
   the chain rules and the hand-off checks pass. It places 42,068 cells.
-  Its layout is `doc/images/layout_l25.png`.
+  Its layout is `doc/images/layout_l25.png` and its worst paths are
+  `doc/reports/worst_paths_l25.txt`.
 - Run l21 (commit 1a92002) failed `electrical` on two SRAM address pins
   and the chain rules; run l22 (3af4f4f) was stopped in its first ECO
   round with its machine.
@@ -332,7 +333,7 @@ outside continuous integration: `make test-long` (the packet count's
 saturation) and `make test-mutants` (four rate-step mutants of the tracker
 and one of the stream parser's lane vote, in scratch copies of the RTL,
 about 50 minutes; it fails, since one of the tracker's patches no longer
-applies to the RTL, as the verification plan says). `make signoff` builds to GDS and
+applies to the RTL, row `test_mutants` in `signoff/pending`). `make signoff` builds to GDS and
 the hand-off views, runs `signoff run signoff/edp_rx.toml` with both modes
 at every corner and then the project's own scripts (utilization, skew and
 insertion delay per domain with the shift-mode spread of `test_clk`, the
